@@ -1,0 +1,27 @@
+// =============================================================================
+// sram_seg.sv         Segment buffer macro, 128 x 64, 1R1W
+// =============================================================================
+
+module sram_seg (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .rdata_out (rdata),
+    .wdata_in  (wdata),
+    .raddr_in  (raddr),
+    .waddr_in  (waddr),
+    .wmask_in  ({64{1'b1}}),
+    .wen_in    (wen),
+    .ren_in    (ren),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+endmodule
