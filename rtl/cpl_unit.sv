@@ -1,0 +1,234 @@
+// =============================================================================
+// cpl_unit.sv         Completion records and in-order release
+// =============================================================================
+
+module cpl_unit (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        record0_valid,
+  input  logic [8:0]  record0_seq,
+  input  logic        record0_lane,
+  input  logic        record0_dedup,
+  input  logic [23:0] record0_handle,
+  input  logic        record1_valid,
+  input  logic [8:0]  record1_seq,
+  input  logic        record1_lane,
+  input  logic        record1_dedup,
+  input  logic [23:0] record1_handle,
+
+  input  logic        rc_ack,
+  input  logic [15:0] ack_seq,
+  input  logic        error_valid,
+  input  logic [15:0] error_start,
+  input  logic [15:0] error_end,
+  output logic [15:0] release_seq,
+
+  output logic        cpl_valid,
+  output logic        cpl_lane,
+  output logic        cpl_dedup,
+  output logic        cpl_error,
+  output logic [23:0] cpl_handle
+);
+
+  // ---------------------------------------------------------------------------
+  // Record registers
+  // ---------------------------------------------------------------------------
+
+  // Records are written one cycle after the decision, from these registers,
+  // to keep the decide path away from the macro inputs.
+  logic [1:0]  record_valid;
+  logic [8:0]  record0_seq_q;
+  logic [8:0]  record1_seq_q;
+  logic [25:0] record0_data_q;
+  logic [25:0] record1_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 2'b00;
+    end else begin
+      record_valid <= {record1_valid, record0_valid};
+    end
+  end
+
+  logic record0_clk;
+  logic record1_clk;
+
+  clock_gate u_record0_gate (
+    .clk       (clk),
+    .enable    (record0_valid),
+    .scan_en   (scan_en),
+    .gated_clk (record0_clk)
+  );
+
+  clock_gate u_record1_gate (
+    .clk       (clk),
+    .enable    (record1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (record1_clk)
+  );
+
+  always_ff @(posedge record0_clk) begin
+    record0_seq_q  <= record0_seq;
+    record0_data_q <= {record0_dedup, record0_lane, record0_handle};
+  end
+
+  always_ff @(posedge record1_clk) begin
+    record1_seq_q  <= record1_seq;
+    record1_data_q <= {record1_dedup, record1_lane, record1_handle};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Release rule
+  // ---------------------------------------------------------------------------
+
+  logic [9:0]  rc_ack_next;
+  logic [15:0] ack_distance;
+  logic [15:0] error_offset;
+  logic [15:0] error_length;
+  logic        rc_acked;
+  logic        covered;
+  logic        in_error;
+  logic [1:0]  macro_write;
+  logic        write_conflict;
+  logic        read_go;
+
+  // At most 512 frames are outstanding, so ten bits of the rc acknowledgment
+  // count suffice, and the sign of the distance to the cumulative
+  // acknowledgment tells whether it covers the frame.
+  assign rc_acked     = rc_ack_next != release_seq[9:0];
+  assign ack_distance = ack_seq - release_seq;
+  assign covered      = ack_distance < 16'h8000;
+  assign error_offset = release_seq - error_start;
+  assign error_length = error_end - error_start;
+  assign in_error     = error_valid && (error_offset < error_length);
+
+  for (genvar m = 0; m < 2; m++) begin : g_write
+    assign macro_write[m] = (record_valid[0] && (record0_seq_q[0] == 1'(m)))
+                            || (record_valid[1] && (record1_seq_q[0] == 1'(m)));
+  end
+
+  assign write_conflict = macro_write[release_seq[0]];
+  assign read_go        = rc_acked && (covered || in_error) && !write_conflict;
+
+  logic release_clk;
+  logic rc_ack_clk;
+
+  clock_gate u_release_gate (
+    .clk       (clk),
+    .enable    (rst || read_go),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    if (rst) begin
+      release_seq <= 16'd0;
+    end else begin
+      release_seq <= release_seq + 16'd1;
+    end
+  end
+
+  clock_gate u_rc_ack_gate (
+    .clk       (clk),
+    .enable    (rst || rc_ack),
+    .scan_en   (scan_en),
+    .gated_clk (rc_ack_clk)
+  );
+
+  always_ff @(posedge rc_ack_clk) begin
+    if (rst) begin
+      rc_ack_next <= 10'd0;
+    end else begin
+      rc_ack_next <= rc_ack_next + 10'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion macros
+  // ---------------------------------------------------------------------------
+
+  // Entry seq[8:0] lives in macro seq[0] at word seq[8:1]. Bits 33 to 26
+  // are written as zero and never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] macro_rdata [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic        write_second;
+    logic        read_here;
+    logic [7:0]  address;
+    logic [33:0] wdata;
+
+    assign write_second = record_valid[1] && (record1_seq_q[0] == 1'(m));
+    assign read_here    = read_go && (release_seq[0] == 1'(m));
+    assign address      = !macro_write[m] ? release_seq[8:1]
+                          : write_second ? record1_seq_q[8:1] : record0_seq_q[8:1];
+    assign wdata        = {8'd0, write_second ? record1_data_q : record0_data_q};
+
+    sram_cpl u_sram (
+      .clk   (clk),
+      .ce    (macro_write[m] || read_here),
+      .we    (macro_write[m]),
+      .addr  (address),
+      .wdata (wdata),
+      .rdata (macro_rdata[m])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion port
+  // ---------------------------------------------------------------------------
+
+  logic        read_pending;
+  logic        read_macro;
+  logic        read_error;
+  logic [25:0] read_data;
+  logic        handle_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      read_macro <= release_seq[0];
+      read_error <= in_error;
+    end
+  end
+
+  assign read_data = read_macro ? macro_rdata[1][25:0] : macro_rdata[0][25:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_valid <= 1'b0;
+      cpl_lane  <= 1'b0;
+      cpl_dedup <= 1'b0;
+      cpl_error <= 1'b0;
+    end else begin
+      cpl_valid <= read_pending;
+      if (read_pending) begin
+        cpl_lane  <= read_data[24];
+        cpl_dedup <= read_data[25];
+        cpl_error <= read_error;
+      end
+    end
+  end
+
+  clock_gate u_handle_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (handle_clk)
+  );
+
+  always_ff @(posedge handle_clk) begin
+    cpl_handle <= read_data[23:0];
+  end
+
+endmodule
