@@ -550,6 +550,11 @@ Lookup and insert on one bank           The lookup takes the cycle and the inser
                                         in the window until every lookup that read the old word
                                         has decided.
 Lookup and cache clear                  Lookups wait, and hits already read are discarded.
+Lookup and an older miss that           The order is free. A lookup that read its bank before
+replaces a way of the same set          the older miss's insert was written can hit the entry
+                                        that the insert replaces, and it then refers to that
+                                        entry's copy, which the partner still holds. A lookup
+                                        that read the bank after the write cannot.
 Decision write and release read on      The write goes first and the release waits one cycle.
 one completion macro
 Two decisions in one cycle              Older first into the frame queue, the request queue and
