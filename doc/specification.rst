@@ -72,7 +72,7 @@ Modes                             ``func``, ``shift``
 Clocks (SDC names equal ports)    ``clk`` (1.0 GHz), ``apb_clk`` (100 MHz)
 Resets (active low)               ``rst_n`` (core), ``apb_rst_n`` (APB)
 Revisions                         rev A (base), rev B (ECO, variant ``eco``)
-Sizing parameter                  ``WINDOW_DEPTH``, 4 to 16, default 8
+Sizing parameter                  ``WINDOW_DEPTH``, 4 to 16, set to 4
 Wrappers                          ``sram_fp``, ``sram_seg``, ``sram_cpl``,
                                   ``clock_gate``, ``sync_cell``
 ================================  ==============================================
@@ -647,9 +647,12 @@ cycles. The link carries 16, which holds from h = 9/16 (56.25%, rounded up to
 
 A miss holds its window space from admission at F+1 to retirement, at least
 eight cycles (F+1 to D+4), and a hit holds it for four. Two segments every 16
-cycles therefore keep at most two entries busy at full ingest. A depth of four
-leaves room for one more pair, and the default of eight also absorbs the
-backlog of a short stall.
+cycles therefore keep at most two entries busy at full ingest, and a depth of
+four leaves room for one more pair. The depth is set to four. At the first
+synthesis a depth of eight gave 64,313 cells and a depth of four 56,765, both
+above the estimate of 48,000 placed cells, so the smaller depth is the one
+nearest the estimate. The sustained workload still accepts 100% of the ingest
+beats at a depth of four.
 
 9.3 Power, IR drop and cell mix
 -------------------------------

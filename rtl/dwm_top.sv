@@ -3,7 +3,7 @@
 // =============================================================================
 
 module dwm_top #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
