@@ -20,9 +20,11 @@ module cpl_unit (
 
   input  logic        rc_ack,
   input  logic [15:0] ack_seq,
-  input  logic        error_valid,
+  input  logic        ack_load,
+  input  logic [15:0] ack_value,
+  input  logic        error_valid_next,
   input  logic [15:0] error_start,
-  input  logic [15:0] error_end,
+  input  logic [15:0] error_end_next,
   output logic [15:0] release_seq,
 
   output logic        cpl_valid,
@@ -83,37 +85,24 @@ module cpl_unit (
   // Release rule
   // ---------------------------------------------------------------------------
 
-  logic [9:0]  rc_ack_next;
-  logic [15:0] ack_distance;
-  logic [15:0] error_offset;
-  logic [15:0] error_length;
-  logic        rc_acked;
-  logic        covered;
-  logic        in_error;
-  logic [1:0]  macro_write;
-  logic        write_conflict;
-  logic        read_go;
-
-  // At most 512 frames are outstanding, so ten bits of the rc acknowledgment
-  // count suffice, and the sign of the distance to the cumulative
-  // acknowledgment tells whether it covers the frame.
-  assign rc_acked     = rc_ack_next != release_seq[9:0];
-  assign ack_distance = ack_seq - release_seq;
-  assign covered      = ack_distance < 16'h8000;
-  assign error_offset = release_seq - error_start;
-  assign error_length = error_end - error_start;
-  assign in_error     = error_valid && (error_offset < error_length);
+  logic [1:0] macro_write;
+  logic       write_conflict;
+  logic       read_go;
+  logic       rc_acked;
+  logic       covered;
+  logic       in_error;
 
   for (genvar m = 0; m < 2; m++) begin : g_write
     assign macro_write[m] = (record_valid[0] && (record0_seq_q[0] == 1'(m)))
                             || (record_valid[1] && (record1_seq_q[0] == 1'(m)));
   end
 
+  // The three conditions are flags for the current release_seq, registered
+  // from the next-state values, so that the macro enables start from flops.
   assign write_conflict = macro_write[release_seq[0]];
   assign read_go        = rc_acked && (covered || in_error) && !write_conflict;
 
   logic release_clk;
-  logic rc_ack_clk;
 
   clock_gate u_release_gate (
     .clk       (clk),
@@ -130,18 +119,80 @@ module cpl_unit (
     end
   end
 
-  clock_gate u_rc_ack_gate (
+  // rc acknowledgments counted ahead of release_seq, modulo 1024. At most
+  // 512 frames are outstanding, so ten bits suffice.
+  logic [9:0] rc_pending;
+  logic       rc_pending_clk;
+  logic       rc_acked_next;
+
+  always_comb begin
+    case ({rc_ack, read_go})
+      2'b10:   rc_acked_next = rc_pending != 10'h3FF;
+      2'b01:   rc_acked_next = rc_pending != 10'd1;
+      default: rc_acked_next = rc_pending != 10'd0;
+    endcase
+  end
+
+  clock_gate u_rc_pending_gate (
     .clk       (clk),
-    .enable    (rst || rc_ack),
+    .enable    (rst || (rc_ack != read_go)),
     .scan_en   (scan_en),
-    .gated_clk (rc_ack_clk)
+    .gated_clk (rc_pending_clk)
   );
 
-  always_ff @(posedge rc_ack_clk) begin
+  always_ff @(posedge rc_pending_clk) begin
     if (rst) begin
-      rc_ack_next <= 10'd0;
+      rc_pending <= 10'd0;
+    end else if (rc_ack) begin
+      rc_pending <= rc_pending + 10'd1;
     end else begin
-      rc_ack_next <= rc_ack_next + 10'd1;
+      rc_pending <= rc_pending - 10'd1;
+    end
+  end
+
+  // Partner ack coverage, from the sign of ack - release_seq. ack_load
+  // settles late, so it only picks among four precomputed signs.
+  function automatic logic covers(input logic [15:0] ack, input logic [15:0] frame);
+    return 16'(ack - frame) < 16'h8000;
+  endfunction
+
+  logic [15:0] release_after;
+  logic        covered_next;
+
+  assign release_after = release_seq + 16'd1;
+
+  always_comb begin
+    case ({ack_load, read_go})
+      2'b00:   covered_next = covers(ack_seq, release_seq);
+      2'b01:   covered_next = covers(ack_seq, release_after);
+      2'b10:   covered_next = covers(ack_value, release_seq);
+      default: covered_next = covers(ack_value, release_after);
+    endcase
+  end
+
+  // Errored range. error_start is loaded only while the link is up, when
+  // the range is not valid, so its current value is the next one whenever
+  // the next range is valid.
+  logic [15:0] error_length;
+  logic [15:0] offset_stay;
+  logic [15:0] offset_step;
+  logic        in_error_next;
+
+  assign error_length  = error_end_next - error_start;
+  assign offset_stay   = release_seq - error_start;
+  assign offset_step   = release_after - error_start;
+  assign in_error_next = error_valid_next
+                         && (read_go ? (offset_step < error_length) : (offset_stay < error_length));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rc_acked <= 1'b0;
+      covered  <= 1'b0;
+      in_error <= 1'b0;
+    end else begin
+      rc_acked <= rc_acked_next;
+      covered  <= covered_next;
+      in_error <= in_error_next;
     end
   end
 

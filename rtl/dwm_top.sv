@@ -149,13 +149,15 @@ module dwm_top #(
   logic                 link_up;
   logic                 recovering;
   logic [15:0]          ack_seq;
+  logic                 ack_load;
+  logic [15:0]          ack_value;
   logic                 credit_add;
   logic                 credit_load;
   logic [15:0]          credit_count;
   logic                 crc_error;
-  logic                 error_valid;
+  logic                 error_valid_next;
   logic [15:0]          error_start;
-  logic [15:0]          error_end;
+  logic [15:0]          error_end_next;
   logic                 init_request;
   logic [7:0]           init_epoch;
 
@@ -412,30 +414,32 @@ module dwm_top #(
   );
 
   link_rx u_link_rx (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .link_rx_valid  (link_rx_valid),
-    .link_rx_data   (link_rx_data),
-    .next_seq       (next_seq),
-    .release_seq    (release_seq),
-    .tx_idle        (tx_idle),
-    .init_sent      (init_sent),
-    .clear_busy     (clear_busy),
-    .ingest_allowed (ingest_allowed),
-    .ingest_enable  (ingest_enable),
-    .link_up        (link_up),
-    .recovering     (recovering),
-    .ack_seq        (ack_seq),
-    .credit_add     (credit_add),
-    .credit_load    (credit_load),
-    .credit_count   (credit_count),
-    .crc_error      (crc_error),
-    .error_valid    (error_valid),
-    .error_start    (error_start),
-    .error_end      (error_end),
-    .init_request   (init_request),
-    .init_epoch     (init_epoch)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .link_rx_valid    (link_rx_valid),
+    .link_rx_data     (link_rx_data),
+    .next_seq         (next_seq),
+    .release_seq      (release_seq),
+    .tx_idle          (tx_idle),
+    .init_sent        (init_sent),
+    .clear_busy       (clear_busy),
+    .ingest_allowed   (ingest_allowed),
+    .ingest_enable    (ingest_enable),
+    .link_up          (link_up),
+    .recovering       (recovering),
+    .ack_seq          (ack_seq),
+    .ack_load         (ack_load),
+    .ack_value        (ack_value),
+    .credit_add       (credit_add),
+    .credit_load      (credit_load),
+    .credit_count     (credit_count),
+    .crc_error        (crc_error),
+    .error_valid_next (error_valid_next),
+    .error_start      (error_start),
+    .error_end_next   (error_end_next),
+    .init_request     (init_request),
+    .init_epoch       (init_epoch)
   );
 
   // ---------------------------------------------------------------------------
@@ -467,30 +471,32 @@ module dwm_top #(
   );
 
   cpl_unit u_cpl (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .record0_valid  (push0_valid),
-    .record0_seq    (push0_seq[8:0]),
-    .record0_lane   (push0_lane),
-    .record0_dedup  (push0_kind),
-    .record0_handle (push0_handle),
-    .record1_valid  (push1_valid),
-    .record1_seq    (push1_seq[8:0]),
-    .record1_lane   (push1_lane),
-    .record1_dedup  (push1_kind),
-    .record1_handle (push1_handle),
-    .rc_ack         (rc_ack),
-    .ack_seq        (ack_seq),
-    .error_valid    (error_valid),
-    .error_start    (error_start),
-    .error_end      (error_end),
-    .release_seq    (release_seq),
-    .cpl_valid      (cpl_valid),
-    .cpl_lane       (cpl_lane),
-    .cpl_dedup      (cpl_dedup),
-    .cpl_error      (cpl_error),
-    .cpl_handle     (cpl_handle)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .record0_valid    (push0_valid),
+    .record0_seq      (push0_seq[8:0]),
+    .record0_lane     (push0_lane),
+    .record0_dedup    (push0_kind),
+    .record0_handle   (push0_handle),
+    .record1_valid    (push1_valid),
+    .record1_seq      (push1_seq[8:0]),
+    .record1_lane     (push1_lane),
+    .record1_dedup    (push1_kind),
+    .record1_handle   (push1_handle),
+    .rc_ack           (rc_ack),
+    .ack_seq          (ack_seq),
+    .ack_load         (ack_load),
+    .ack_value        (ack_value),
+    .error_valid_next (error_valid_next),
+    .error_start      (error_start),
+    .error_end_next   (error_end_next),
+    .release_seq      (release_seq),
+    .cpl_valid        (cpl_valid),
+    .cpl_lane         (cpl_lane),
+    .cpl_dedup        (cpl_dedup),
+    .cpl_error        (cpl_error),
+    .cpl_handle       (cpl_handle)
   );
 
   // ---------------------------------------------------------------------------

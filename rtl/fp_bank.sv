@@ -18,8 +18,9 @@ module fp_bank (
   // New entry, held by the insert engine through the write cycle
   input  logic [63:0]  insert_entry,
 
-  // Lookup tag in the read cycle
-  input  logic [22:0]  compare_tag,
+  // Lookup tag, loaded in the cycle before the read
+  input  logic         tag_load,
+  input  logic [22:0]  tag_value,
 
   output logic         read_hit,
   output logic [39:0]  read_payload,
@@ -119,6 +120,22 @@ module fp_bank (
   // ---------------------------------------------------------------------------
   // Tag compare
   // ---------------------------------------------------------------------------
+
+  // The tag is registered beside the compare, so that the macro output
+  // meets a flop and not the lookup port select.
+  logic [22:0] compare_tag;
+  logic        tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (tag_load),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    compare_tag <= tag_value;
+  end
 
   logic [63:0] way_entry [4];
   logic [3:0]  way_hit;

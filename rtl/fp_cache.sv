@@ -172,6 +172,7 @@ module fp_cache #(
   logic [1:0]                  lookup_start;
   logic [1:0][ORDER_BITS-1:0]  lookup_data;
   logic [1:0]                  access_valid;
+  logic [1:0][ORDER_BITS-1:0]  access_data;
   logic [1:0]                  read_valid;
   logic [1:0][ORDER_BITS-1:0]  read_data;
 
@@ -216,7 +217,8 @@ module fp_cache #(
       read_q <= access_q;
     end
 
-    assign read_data[k] = read_q;
+    assign access_data[k] = access_q;
+    assign read_data[k]   = read_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -282,6 +284,7 @@ module fp_cache #(
     logic       use0;
     logic       use1;
     logic [7:0] set;
+    logic       tag_from0;
     logic       tag_from1;
 
     assign use0 = start0 && (order0_bank == 2'(b));
@@ -301,7 +304,9 @@ module fp_cache #(
       end
     end
 
-    assign tag_from1 = read_valid[1] && (read_data[1][5:4] == 2'(b));
+    // Lookup tag for the read in the next cycle
+    assign tag_from0 = access_valid[0] && (access_data[0][5:4] == 2'(b));
+    assign tag_from1 = access_valid[1] && (access_data[1][5:4] == 2'(b));
 
     fp_bank u_bank (
       .clk               (clk),
@@ -314,7 +319,8 @@ module fp_cache #(
       .access_set        (set),
       .access_way        (insert_way[b]),
       .insert_entry      (insert_entry[b]),
-      .compare_tag       (tag_from1 ? read_data[1][36:14] : read_data[0][36:14]),
+      .tag_load          (tag_from0 || tag_from1),
+      .tag_value         (tag_from1 ? access_data[1][36:14] : access_data[0][36:14]),
       .read_hit          (bank_hit[b]),
       .read_payload      (bank_payload[b]),
       .read_invalid      (bank_invalid[b]),
@@ -368,7 +374,6 @@ module fp_cache #(
   logic [1:0]       enter_lane;
   logic [1:0][2:0]  enter_slot;
   logic [1:0]       enter_hit;
-  logic [1:0][39:0] enter_payload;
   logic [1:0][3:0]  enter_invalid;
 
   for (genvar k = 0; k < 2; k++) begin : g_result
@@ -379,7 +384,6 @@ module fp_cache #(
     assign enter_lane[k]    = read_data[k][3];
     assign enter_slot[k]    = read_data[k][2:0];
     assign enter_hit[k]     = bank_hit[bank];
-    assign enter_payload[k] = bank_payload[bank];
     assign enter_invalid[k] = bank_invalid[bank];
   end
 
@@ -395,7 +399,8 @@ module fp_cache #(
     .enter_lane         (enter_lane),
     .enter_slot         (enter_slot),
     .enter_hit          (enter_hit),
-    .enter_payload      (enter_payload),
+    .bank_hit           (bank_hit),
+    .bank_payload       (bank_payload),
     .enter_invalid      (enter_invalid),
     .enter_discard      (clear_active),
     .window_clear       (crc_error),

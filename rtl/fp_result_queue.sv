@@ -16,7 +16,8 @@ module fp_result_queue #(
   input  logic [1:0]                    enter_lane,
   input  logic [1:0][2:0]               enter_slot,
   input  logic [1:0]                    enter_hit,
-  input  logic [1:0][39:0]              enter_payload,
+  input  logic [3:0]                    bank_hit,
+  input  logic [3:0][39:0]              bank_payload,
   input  logic [1:0][3:0]               enter_invalid,
   input  logic                          enter_discard,
 
@@ -162,7 +163,7 @@ module fp_result_queue #(
   // Entering results
   // ---------------------------------------------------------------------------
 
-  logic [1:0][FIXED_BITS-1:0] enter_fixed;
+  logic [1:0][36:0]           enter_fields;
   logic [1:0][STORE_BITS-1:0] enter_match;
   logic [1:0]                 enter_same0;
   logic [1:0]                 enter_same1;
@@ -214,8 +215,7 @@ module fp_result_queue #(
 
     assign enter_same0[k] = miss0 && (enter_key[k] == head_key[0]);
     assign enter_same1[k] = miss1 && (enter_key[k] == head_key[1]);
-    assign enter_fixed[k] = {enter_key[k], enter_lane[k], enter_slot[k], enter_payload[k],
-                             enter_older_match[k]};
+    assign enter_fields[k] = {enter_key[k], enter_lane[k], enter_slot[k]};
     assign enter_match[k] = {youngest, cache_hit, invalid};
   end
 
@@ -320,8 +320,26 @@ module fp_result_queue #(
       .gated_clk (fixed_clk)
     );
 
+    // The payload comes straight from the banks through a one-hot select,
+    // which folds the bank and the port choice into one AND-OR on the
+    // cache read path.
+    logic [3:0]  payload_bank;
+    logic [39:0] payload;
+
+    for (genvar b = 0; b < 4; b++) begin : g_payload_bank
+      assign payload_bank[b] = write0 ? (enter_key[0][1:0] == 2'(b)) : (enter_key[1][1:0] == 2'(b));
+    end
+
+    always_comb begin
+      payload = '0;
+      for (int b = 0; b < 4; b++) begin
+        payload = payload | ({40{payload_bank[b]}} & bank_payload[b]);
+      end
+    end
+
     always_ff @(posedge fixed_clk) begin
-      fixed_reg <= write0 ? enter_fixed[0] : enter_fixed[1];
+      fixed_reg <= {write0 ? enter_fields[0] : enter_fields[1], payload,
+                    write0 ? enter_older_match[0] : enter_older_match[1]};
     end
 
     assign match_q[j] = match_reg;
@@ -398,7 +416,9 @@ module fp_result_queue #(
       logic [DEPTH-1:0]     slot;
       logic [FLAG_BITS-1:0] term [DEPTH];
       logic [FLAG_BITS-1:0] stored;
-      logic [1:0][1:0]      enter_flags;
+      logic [1:0]           enter_window_hit;
+      logic [3:0]           hit_bank;
+      logic                 enter_cache_hit;
 
       assign slot = rotate(read_slot, POSITION);
 
@@ -426,21 +446,33 @@ module fp_result_queue #(
 
       for (genvar k = 0; k < 2; k++) begin : g_enter
         if (n == 0) begin : g_stay
-          assign enter_flags[k] = enter_stay[k][5:4];
+          assign enter_window_hit[k] = enter_stay[k][5];
         end else if (n == 1) begin : g_after1
-          assign enter_flags[k] = enter_after1[k][5:4];
+          assign enter_window_hit[k] = enter_after1[k][5];
         end else begin : g_after2
-          assign enter_flags[k] = enter_after2[k][5:4];
+          assign enter_window_hit[k] = enter_after2[k][5];
         end
       end
+
+      // The cache hit of an entering result comes straight from the banks
+      // through a one-hot select, as the slot payload does.
+      for (genvar b = 0; b < 4; b++) begin : g_hit_bank
+        assign hit_bank[b] = !enter_discard && !window_clear
+                             && ((count == COUNT_BITS'(POSITION)) ? (enter_key[0][1:0] == 2'(b))
+                                                                    : (enter_key[1][1:0] == 2'(b)));
+      end
+
+      assign enter_cache_hit = |(hit_bank & bank_hit);
 
       always_comb begin
         if (count > COUNT_BITS'(POSITION)) begin
           flags_choice[n][h] = stored;
         end else if (count == COUNT_BITS'(POSITION)) begin
-          flags_choice[n][h] = {enter_flags[0], enter_older_match[0], enter_lane[0], enter_slot[0]};
+          flags_choice[n][h] = {enter_window_hit[0], enter_cache_hit, enter_older_match[0],
+                                enter_lane[0], enter_slot[0]};
         end else begin
-          flags_choice[n][h] = {enter_flags[1], enter_older_match[1], enter_lane[1], enter_slot[1]};
+          flags_choice[n][h] = {enter_window_hit[1], enter_cache_hit, enter_older_match[1],
+                                enter_lane[1], enter_slot[1]};
         end
       end
 

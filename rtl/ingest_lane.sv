@@ -151,19 +151,21 @@ module ingest_lane (
   // The beat on the port in this cycle is not yet in the input register, so
   // its effect on the segment state is looked ahead here. Only a first beat
   // outside a segment needs a slot, and it cannot follow an allocating beat
-  // directly, so one free slot after this cycle's frees is enough.
-  logic inside_after;
+  // directly, so one free slot after this cycle's frees is enough. The port
+  // inputs arrive late, so the outcomes for no beat, a first beat and a
+  // following beat are formed from registers and picked in the last gates.
+  logic slot_left;
+  logic ready_idle;
+  logic ready_first;
+  logic ready_follow;
   logic ready_next;
   logic dropped_q;
 
-  always_comb begin
-    if (accept)
-      inside_after = lane_first | (inside_next & (beat_count_next != 4'd15));
-    else
-      inside_after = inside_next;
-  end
-
-  assign ready_next = ingest_enable & (inside_after | ~&busy_next);
+  assign slot_left    = ~&busy_next;
+  assign ready_idle   = ingest_enable & (inside_next | slot_left);
+  assign ready_first  = ingest_enable;
+  assign ready_follow = ingest_enable & ((inside_next & (beat_count_next != 4'd15)) | slot_left);
+  assign ready_next   = !accept ? ready_idle : lane_first ? ready_first : ready_follow;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -24,13 +24,15 @@ module link_rx (
   output logic        link_up,
   output logic        recovering,
   output logic [15:0] ack_seq,
+  output logic        ack_load,
+  output logic [15:0] ack_value,
   output logic        credit_add,
   output logic        credit_load,
   output logic [15:0] credit_count,
   output logic        crc_error,
-  output logic        error_valid,
+  output logic        error_valid_next,
   output logic [15:0] error_start,
-  output logic [15:0] error_end,
+  output logic [15:0] error_end_next,
   output logic        init_request,
   output logic [7:0]  init_epoch
 );
@@ -124,13 +126,15 @@ module link_rx (
   // Link controller
   // ---------------------------------------------------------------------------
 
-  logic [9:0] timer;
-  logic       timer_run;
-  logic       timeout;
-  logic       clear_seen;
-  logic       drain_done;
-  logic       recovery_done;
-  logic       new_epoch;
+  logic [9:0]  timer;
+  logic        timer_run;
+  logic        timeout;
+  logic        clear_seen;
+  logic        drain_done;
+  logic        recovery_done;
+  logic        error_valid;
+  logic [15:0] error_end;
+  logic        new_epoch;
 
   // The cache clear starts the cycle after the report, so the drain first
   // waits for clear_busy to rise and then for it to fall.
@@ -257,10 +261,15 @@ module link_rx (
   // Acknowledgment and credit registers
   // ---------------------------------------------------------------------------
 
-  logic ack_load;
   logic ack_clk;
 
-  assign ack_load = take_ack || take_error || take_reply;
+  // The value is chosen by type alone, so the completion unit can look
+  // ahead at it before the take decision settles. A CRC error report for S
+  // acknowledges S - 1.
+  assign ack_load  = take_ack || take_error || take_reply;
+  assign ack_value = (message_type == TYPE_INIT_REPLY) ? message_base
+                     : (message_type == TYPE_CRC_ERROR) ? message_seq - 16'd1
+                     : message_seq;
 
   clock_gate u_ack_gate (
     .clk       (clk),
@@ -269,16 +278,11 @@ module link_rx (
     .gated_clk (ack_clk)
   );
 
-  // A CRC error report for S acknowledges S - 1
   always_ff @(posedge ack_clk) begin
     if (rst) begin
       ack_seq <= 16'hFFFF;
-    end else if (take_reply) begin
-      ack_seq <= message_base;
-    end else if (take_error) begin
-      ack_seq <= message_seq - 16'd1;
     end else begin
-      ack_seq <= message_seq;
+      ack_seq <= ack_value;
     end
   end
 
@@ -330,13 +334,15 @@ module link_rx (
     error_end <= next_seq;
   end
 
+  // The completion unit registers its release flags from the next range
+  assign error_end_next   = end_load ? next_seq : error_end;
+  assign error_valid_next = end_load || (error_valid && (state_next != LINK_UP));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       error_valid <= 1'b0;
-    end else if (end_load) begin
-      error_valid <= 1'b1;
-    end else if (state_next == LINK_UP) begin
-      error_valid <= 1'b0;
+    end else begin
+      error_valid <= error_valid_next;
     end
   end
 

@@ -250,41 +250,61 @@ module link_tx
   // Header build
   // ---------------------------------------------------------------------------
 
-  // The header is read from the queue in the cycle before it leaves, so the
-  // entry stays allocated until then.
-  logic [2:0]   send_index;
-  logic         send_ref;
+  // The header fields are read from the queue two cycles before the header
+  // is on the port and held for one cycle, so that the CRC starts from
+  // flops. The entry stays allocated until the header is sent.
+  localparam logic [8191:0] HEADER_MATRIX = crc32c_data_matrix(28);
+  localparam logic [31:0]   HEADER_OFFSET = crc32c_data_offset(28);
+
+  logic [2:0]   fetch_index;
+  logic         fetch_ref;
+  logic         fetch_clk;
+  logic [119:0] fetch_fields;
+  logic [119:0] header_fields;
+  logic         send_single;
   logic [223:0] header_body;
   logic [31:0]  header_crc;
 
-  assign send_index = stage_index[2];
-  assign send_ref   = queue_entry[send_index][KIND];
+  assign fetch_index = stage_index[1];
+  assign fetch_ref   = queue_entry[fetch_index][KIND];
 
   always_comb begin
-    header_body = '0;
-    if (stage_init[2]) begin
-      header_body[3:0]   = 4'd3;
-      header_body[23:8]  = init_seq;
-      header_body[31:24] = init_epoch;
+    fetch_fields = '0;
+    if (stage_init[1]) begin
+      fetch_fields[3:0]   = 4'd3;
+      fetch_fields[23:8]  = init_seq;
+      fetch_fields[31:24] = init_epoch;
     end else begin
-      header_body[3:0]    = send_ref ? 4'd2 : 4'd1;
-      header_body[4]      = queue_entry[send_index][LANE];
-      header_body[23:8]   = queue_entry[send_index][SEQ +: 16];
-      header_body[47:24]  = queue_entry[send_index][HANDLE +: 24];
-      header_body[71:48]  = send_ref ? queue_entry[send_index][REF_HANDLE +: 24] : 24'd0;
-      header_body[87:72]  = send_ref ? queue_entry[send_index][REF_SEQ +: 16] : 16'd0;
-      header_body[119:88] = queue_entry[send_index][CRC +: 32];
+      fetch_fields[3:0]    = fetch_ref ? 4'd2 : 4'd1;
+      fetch_fields[4]      = queue_entry[fetch_index][LANE];
+      fetch_fields[23:8]   = queue_entry[fetch_index][SEQ +: 16];
+      fetch_fields[47:24]  = queue_entry[fetch_index][HANDLE +: 24];
+      fetch_fields[71:48]  = fetch_ref ? queue_entry[fetch_index][REF_HANDLE +: 24] : 24'd0;
+      fetch_fields[87:72]  = fetch_ref ? queue_entry[fetch_index][REF_SEQ +: 16] : 16'd0;
+      fetch_fields[119:88] = queue_entry[fetch_index][CRC +: 32];
     end
   end
 
+  clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (stage_valid[1] && stage_header[1]),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    header_fields <= fetch_fields;
+  end
+
+  // Kinds 2 and 3 are one-beat frames
+  assign send_single = header_fields[1];
+  assign header_body = {104'd0, header_fields};
+
   // Header CRC-32C over bytes 0 to 27
   always_comb begin
-    logic [31:0] state;
-    state = '1;
-    for (int byte_index = 0; byte_index < 28; byte_index++) begin
-      state = crc32c_byte(state, header_body[8*byte_index +: 8]);
+    for (int j = 0; j < 32; j++) begin
+      header_crc[j] = ^({32'd0, header_body} & HEADER_MATRIX[256*j +: 256]) ^ HEADER_OFFSET[j];
     end
-    header_crc = ~state;
   end
 
   // ---------------------------------------------------------------------------
@@ -306,7 +326,7 @@ module link_tx
     end else begin
       link_tx_valid <= stage_valid[2];
       link_tx_sof   <= send_header;
-      link_tx_eof   <= stage_valid[2] && (stage_header[2] ? (stage_init[2] || send_ref) : stage_last[2]);
+      link_tx_eof   <= stage_valid[2] && (stage_header[2] ? send_single : stage_last[2]);
       output_init   <= send_header && stage_init[2];
     end
   end

@@ -40,6 +40,7 @@ module rc_port (
 
   logic [4:0] write_ptr;
   logic [4:0] read_ptr;
+  logic [4:0] read_ptr_step;
 
   logic [ENTRY_BITS-1:0] push0_entry;
   logic [ENTRY_BITS-1:0] push1_entry;
@@ -131,8 +132,8 @@ module rc_port (
   // ---------------------------------------------------------------------------
 
   logic [4:0] write_ptr_next;
-  logic [4:0] read_ptr_next;
-  logic [4:0] queued_next;
+  logic [4:0] queued_stay;
+  logic [4:0] queued_pop;
 
   always_comb begin
     write_ptr_next = write_ptr;
@@ -143,18 +144,39 @@ module rc_port (
     end
   end
 
-  assign read_ptr_next = read_ptr + {4'd0, pop};
-  assign queued_next   = write_ptr_next - read_ptr_next;
+  // rc_req_ready arrives late in the cycle, so it only picks between the
+  // room values prepared for a pop and for none, and it gates the read
+  // pointers. The pointer after a pop is kept in its own register, which
+  // keeps synthesis from making the pop the carry-in of an incrementer.
+  logic read_clk;
+
+  assign queued_stay = write_ptr_next - read_ptr;
+  assign queued_pop  = write_ptr_next - read_ptr_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= 5'd0;
-      read_ptr  <= 5'd0;
       rc_room   <= 1'b1;
     end else begin
       write_ptr <= write_ptr_next;
-      read_ptr  <= read_ptr_next;
-      rc_room   <= queued_next <= 5'd14;
+      rc_room   <= pop ? (queued_pop <= 5'd14) : (queued_stay <= 5'd14);
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (rst || pop),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_ptr      <= 5'd0;
+      read_ptr_step <= 5'd1;
+    end else begin
+      read_ptr      <= read_ptr_step;
+      read_ptr_step <= read_ptr_step + 5'd1;
     end
   end
 
