@@ -214,6 +214,45 @@ package dwm_model_pkg;
     endfunction
   endclass
 
+  // Members differ from one base block in data bits 31:0 only. Both CRCs are
+  // affine in the data, so a member's values are the base values XOR one
+  // column per set bit, which spares the full CRC on long runs.
+  class block_family;
+    data_block   base;
+    logic [63:0] fingerprint_columns [32];
+    logic [31:0] payload_columns     [32];
+
+    function new(data_block seed_block);
+      segment_t    unit;
+      logic [63:0] zero_fingerprint;
+      logic [31:0] zero_payload;
+      base             = seed_block;
+      zero_fingerprint = crc64_xz('0, 4096);
+      zero_payload     = crc32c('0, 4096);
+      for (int k = 0; k < 32; k++) begin
+        unit                   = '0;
+        unit[k]                = 1'b1;
+        fingerprint_columns[k] = crc64_xz(unit, 4096) ^ zero_fingerprint;
+        payload_columns[k]     = crc32c(unit, 4096) ^ zero_payload;
+      end
+    endfunction
+
+    function data_block member(logic [31:0] number);
+      data_block block;
+      block             = new();
+      block.data        = base.data;
+      block.data[31:0]  = base.data[31:0] ^ number;
+      block.fingerprint = base.fingerprint;
+      block.payload_crc = base.payload_crc;
+      for (int k = 0; k < 32; k++)
+        if (number[k]) begin
+          block.fingerprint = block.fingerprint ^ fingerprint_columns[k];
+          block.payload_crc = block.payload_crc ^ payload_columns[k];
+        end
+      return block;
+    endfunction
+  endclass
+
   // ==========================================================================
   // Segments and decisions
   // ==========================================================================

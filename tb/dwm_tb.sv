@@ -245,6 +245,9 @@ module dwm_tb;
   int                gen_pool_size;
   int                gen_pool_next;
   data_block         pool [$];
+  block_family       family;
+  int                gen_fresh_percent;
+  int                family_next;
 
   // Partner
   link_message       ack_pending     [$];
@@ -270,6 +273,9 @@ module dwm_tb;
   int                engine_ready_percent;
   bit                engine_stop_ready;
   longint            engine_last_due;
+
+  // Long runs
+  int                forgotten_index;
 
   // APB
   bit                apb_checking;
@@ -390,6 +396,7 @@ module dwm_tb;
     early_decision_edge = 0;
     lane_in_segment[0]  = 0;
     lane_in_segment[1]  = 0;
+    forgotten_index     = 0;
   endfunction
 
   function automatic bit errored(int index);
@@ -522,6 +529,10 @@ module dwm_tb;
     data_block block;
     bit        want_hit;
     if (gen_pool_size > 0) begin
+      if (family != null && chance(gen_fresh_percent)) begin
+        family_next++;
+        return family.member(32'(family_next));
+      end
       if (pool.size() < gen_pool_size) begin
         block = make_block(0, '0);
         pool.push_back(block);
@@ -1505,13 +1516,37 @@ module dwm_tb;
   // ==========================================================================
 
   task automatic test_workload();
-    longint start_edge;
-    longint start_beats;
-    longint total_beats;
-    int     percent;
+    longint   start_edge;
+    longint   start_beats;
+    longint   total_beats;
+    int       percent;
+    lane_item first;
+    lane_item second;
     engine_ready_percent = 100;
     boot();
     isolated_segments(6);
+
+    // A hit and then a miss a few cycles apart, both at the fixed latencies.
+    // At offset 3 the miss decides in the cycle after the hit's request is
+    // handshaken.
+    for (int offset = 1; offset <= 4; offset++) begin
+      if (!model.is_cached(stored[$].block))
+        fail("isolated pair setup: the last stored block is not cached");
+      sources[0].hold = 1;
+      sources[1].hold = 1;
+      @(negedge clk);
+      first           = segment_item(stored[$].block, 0);
+      second          = segment_item(make_block(0, '0), offset);
+      first.isolated  = 1;
+      second.isolated = 1;
+      sources[0].items.push_back(first);
+      sources[1].items.push_back(second);
+      sources[0].hold = 0;
+      sources[1].hold = 0;
+      cycles(60);
+      drain(2000);
+      cycles(20);
+    end
     engine_ready_percent = 85;
 
     gen_pattern   = 1;
@@ -1606,6 +1641,10 @@ module dwm_tb;
   task automatic test_stalls();
     data_block repeated [$];
     data_block twin;
+    data_block burst [$];
+    data_block fills [$];
+    data_block held;
+    bit        paired;
 
     // Credit and frame queue stalls: misses only, few credits
     partner_grant          = 64;
@@ -1662,6 +1701,54 @@ module dwm_tb;
           || model.decided[1].kind != KIND_REF)
         fail("DR-2: expected lane 1 sent in full and lane 0 as a reference to it");
     end
+
+    // Four bank 3 misses fill the window, decided in two pairs whose sets
+    // differ only in set bit 1, clear in the older of each pair in the first
+    // round and set in the second. A lookup of window entry 3, then 1, is held
+    // by the next credit stall while the inserts of the four are written.
+    for (int round = 0; round < 2; round++) begin
+      partner_grant = 0;
+      core_reset_pulse(4);
+      wait_up(3000);
+      burst.delete();
+      for (int k = 0; k < 2; k++) begin
+        burst.push_back(make_block(1, place(3, 16 * k + 8 * round + 2 * round, 70 + k)));
+        burst.push_back(make_block(1, place(3, 16 * k + 8 * round + 2 - 2 * round, 80 + k)));
+        queue_segment(0, burst[2 * k], 0);
+        queue_segment(1, burst[2 * k + 1], 0);
+      end
+      cycles(200);
+      paired = model.pending.size() == 4;
+      for (int k = 0; k < 4 && paired; k++)
+        paired = model.pending[k].block == burst[k]
+                 && model.pending[k].last_edge == model.pending[k - k % 2].last_edge;
+      if (!paired)
+        fail("window burst setup not reached: the four misses did not finish in pairs, lane 0 first");
+      held = burst[3 - 2 * round];
+      queue_segment(0, held, 0);
+      cycles(60);
+      partner_hold_credits = 1;
+      partner_send_credit(4 * 17);
+      cycles(150);
+      if (next_rc_index != 4)
+        fail($sformatf("window burst: %0d decisions with credit for the four misses only", next_rc_index));
+      partner_hold_credits = 0;
+      partner_send_credit(400);
+
+      // Pointer eviction of way 0 in the set of the first younger miss
+      fills.delete();
+      for (int k = 0; k < 4; k++) begin
+        fills.push_back(make_block(1, place(3, burst[1].set_index(), 90 + k)));
+        queue_segment(0, fills[k], 0);
+      end
+      drain(6000);
+      for (int k = 0; k < 4; k++)
+        queue_segment(k % 2, fills[k], 0);
+      for (int k = 0; k < 4; k++)
+        if (k != 1)
+          queue_segment(k % 2, burst[k], 0);
+      drain(6000);
+    end
     partner_grant = 2048;
     core_reset_pulse(4);
     wait_up(3000);
@@ -1696,16 +1783,65 @@ module dwm_tb;
     check_registers();
   endtask
 
+  // Long runs drop the records of indices that every port has passed
+  function automatic void forget_passed(int keep);
+    int floor;
+    floor = next_cpl_index;
+    if (next_rc_index < floor)
+      floor = next_rc_index;
+    if (next_frame_index < floor)
+      floor = next_frame_index;
+    for (; forgotten_index < floor - keep; forgotten_index++) begin
+      model.decided.delete(forgotten_index);
+      rc_ack_edge.delete(forgotten_index);
+      link_cover_edge.delete(forgotten_index);
+      rc_visible_edge.delete(forgotten_index);
+      eof_edge.delete(forgotten_index);
+      cpl_edge.delete(forgotten_index);
+    end
+    while (stored.size() > keep)
+      void'(stored.pop_front());
+  endfunction
+
+  task automatic run_until(int decisions, int data_frames, int ref_frames);
+    run_generator(1000000);
+    while (model.next_index < decisions || model.data_frames < data_frames
+           || model.ref_frames < ref_frames) begin
+      cycles(1000);
+      forget_passed(1000);
+    end
+    stop_generators();
+  endtask
+
   task automatic test_wrap();
     data_block late [$];
+    data_block check;
+    int        target;
     engine_latency      = 8;
     partner_ack_latency = 60;
     boot();
+
+    // CRC error early in the run, so that its errored range comes round again
     gen_pool_size = 40;
-    run_generator(40000);
-    while (model.next_index < 65400)
-      cycles(1000);
-    stop_generators();
+    run_generator(30);
+    cycles(300);
+    partner_hold_acks = 1;
+    cycles(2);
+    target = partner_last_acked + 1;
+    if (target > partner_last_received)
+      fail("wrap setup: no frame outstanding for the CRC error report");
+    inject_crc_error(target);
+    partner_hold_acks = 0;
+    drain(8000);
+
+    // Half the segments new, so that both frame counters pass 2^16
+    check  = make_block(0, '0);
+    family = new(check);
+    check  = family.member(32'h8000_1234);
+    if (check.fingerprint != crc64_xz(check.data, 4096) || check.payload_crc != crc32c(check.data, 4096))
+      fail("block family member CRCs differ from the full computation");
+    gen_fresh_percent = 50;
+    run_until(65400, 0, 0);
     drain(4000);
 
     // Entries stored just before the wrap and referenced after it
@@ -1719,6 +1855,12 @@ module dwm_tb;
     drain(8000);
     if (model.next_index <= 65536 + 50)
       fail($sformatf("sequence numbers did not pass 0xFFFF: %0d decisions", model.next_index));
+
+    gen_pool_size = 40;
+    run_until(0, 65536 + 200, 65536 + 200);
+    drain(4000);
+    if (error_end < 0 || model.next_index <= 65536 + error_end)
+      fail("wrap setup: the errored range of the early report did not come round again");
     settle();
     check_registers();
   endtask
@@ -2018,6 +2160,7 @@ module dwm_tb;
     logic        error;
     logic [11:0] address;
     data_block   twin;
+    int          frames_before;
     boot();
 
     // Reset values and address decode
@@ -2045,6 +2188,13 @@ module dwm_tb;
     check_registers();
     isolated_segments(4);
 
+    // A first beat in place of the 16th cuts the segment at 15 beats
+    for (int lane = 0; lane < 2; lane++) begin
+      queue_cut(lane, make_block(0, '0), 15);
+      queue_segment(lane, make_block(0, '0), 0);
+    end
+    drain(3000);
+
     // Traffic with cut segments and stray beats
     gen_hit_percent  = 50;
     gen_cut_percent  = 15;
@@ -2070,6 +2220,29 @@ module dwm_tb;
     model.dedup_enable = 1;
     queue_segment(0, twin, 0);
     queue_segment(1, twin, 4);
+    drain(3000);
+
+    // Frames decided during an APB reset. Reads show 0 until the first turn and
+    // current values after it, never the snapshot from before the reset.
+    settle();
+    frames_before = model.data_frames;
+    fork
+      apb_reset_pulse(40);
+      begin
+        cycles(40);
+        for (int k = 0; k < 4; k++)
+          queue_segment(k % 2, make_block(0, '0), 0);
+        cycles(200);
+      end
+    join
+    if (model.data_frames != frames_before + 4)
+      fail("APB reset setup: the four frames were not decided during the reset");
+    for (int k = 0; k < 6; k++) begin
+      apb_access(0, ADDR_DATA_FRAMES, 32'd0, 1, rdata, error);
+      if ((rdata !== 32'd0 || k == 5) && rdata !== model.data_frames)
+        fail($sformatf("DATA_FRAMES read %0d after the APB reset: %0d, expected 0 or %0d",
+                       k, rdata, model.data_frames));
+    end
     drain(3000);
     settle();
     check_registers();
@@ -2102,14 +2275,14 @@ module dwm_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload":   begin watchdog_limit = 60000;  test_workload();   end
-      "collisions": begin watchdog_limit = 150000; test_collisions(); end
-      "stalls":     begin watchdog_limit = 200000; test_stalls();     end
-      "wrap":       begin watchdog_limit = 700000; test_wrap();       end
-      "resets":     begin watchdog_limit = 200000; test_resets();     end
-      "link":       begin watchdog_limit = 100000; test_link();       end
-      "crcerror":   begin watchdog_limit = 100000; test_crcerror();   end
-      "apb":        begin watchdog_limit = 100000; test_apb();        end
+      "workload":   begin watchdog_limit = 60000;   test_workload();   end
+      "collisions": begin watchdog_limit = 150000;  test_collisions(); end
+      "stalls":     begin watchdog_limit = 200000;  test_stalls();     end
+      "wrap":       begin watchdog_limit = 1500000; test_wrap();       end
+      "resets":     begin watchdog_limit = 200000;  test_resets();     end
+      "link":       begin watchdog_limit = 100000;  test_link();       end
+      "crcerror":   begin watchdog_limit = 100000;  test_crcerror();   end
+      "apb":        begin watchdog_limit = 100000;  test_apb();        end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
