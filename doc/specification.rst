@@ -736,10 +736,14 @@ Run                  Covers
 ``test=stalls``      Every stall kind, a full window behind a credit stall with
                      same-bank misses on both lanes, a stalled pair in age
                      order, the 512-frame limit with reference-count
-                     acknowledgments held back
-``test=wrap``        Sequence numbers past 0xFFFF, credit saturation, and in
-                     rev B the compare at the wrap and on entries older than
-                     32,768 frames
+                     acknowledgments held back, a held lookup while the
+                     window's inserts are written, pair sets that differ in
+                     one set bit, and eviction order within a set
+``test=wrap``        Sequence numbers past 0xFFFF, with a CRC error early so
+                     that numbers come round into the old errored range, the
+                     frame counters read after more than 2^16 frames, credit
+                     saturation, and in rev B the compare at the wrap and on
+                     entries older than 32,768 frames
 ``test=resets``      Each reset alone and both together at minimum length, in
                      mid-traffic, mid-segment and in each cycle of a crossing,
                      from a random start state, an access in the first cycle
@@ -751,7 +755,8 @@ Run                  Covers
 ``test=crcerror``    CRC error reports mid-traffic, during a data frame, with a
                      hit held by a stall, and a second report during recovery
 ``test=apb``         Every register and field, unmapped addresses, accesses
-                     during a crossing turn
+                     during a crossing turn, status read at once after an APB
+                     reset during traffic, a segment cut at its 16th beat
 ===================  ==========================================================
 
 Coverage reaches 90% of lines and branches from RTL freeze, and mutants run in
