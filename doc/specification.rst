@@ -187,9 +187,11 @@ F+1        Admission and arbitration, bank address registered
 F+2        Address at the bank's two macros, captured at the end of the cycle
 F+3        Macro read, tag compare of four ways, hit vector and 40-bit payload
            (handle, sequence number) registered
-F+4 = D    Decide, registered at the end of the cycle into the window, the
-           frame queue, the reference-count queue and the completion unit
-D+1        Hit frees its slot, completion record written
+F+4 = D    Decide, registered at the end of the cycle into the window and
+           the push register beside the decide stage
+D+1        Frame queue, reference-count queue and completion record written
+           from the push register, which also feeds the link issue stage and
+           the request output directly, hit frees its slot
 D+2        Reference-count request on ``rc_req`` when that port is idle
 D+6        Frame header on ``link_tx`` when the link is idle
 =========  ====================================================================

@@ -68,7 +68,14 @@ module cfg_sync (
   logic        crc_clk;
   logic        dropped_clk;
 
-  assign dropped_step = 2'(segment_dropped0) + 2'(segment_dropped1);
+  // The drop pulses come from the far lanes and are registered here first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped_step <= 2'd0;
+    end else begin
+      dropped_step <= 2'(segment_dropped0) + 2'(segment_dropped1);
+    end
+  end
 
   clock_gate u_crc_gate (
     .clk       (clk),

@@ -21,7 +21,8 @@ module cpl_unit (
   input  logic        rc_ack,
   input  logic [15:0] ack_seq,
   input  logic        ack_load,
-  input  logic [15:0] ack_value,
+  input  logic [15:0] ack_base,
+  input  logic        ack_before,
   input  logic        error_valid_next,
   input  logic [15:0] error_start,
   input  logic [15:0] error_end_next,
@@ -35,51 +36,18 @@ module cpl_unit (
 );
 
   // ---------------------------------------------------------------------------
-  // Record registers
+  // Records
   // ---------------------------------------------------------------------------
 
-  // Records are written one cycle after the decision, from these registers,
-  // to keep the decide path away from the macro inputs.
+  // The records arrive from the push register in decide, one cycle after
+  // the decision, and are written in that cycle.
   logic [1:0]  record_valid;
-  logic [8:0]  record0_seq_q;
-  logic [8:0]  record1_seq_q;
-  logic [25:0] record0_data_q;
-  logic [25:0] record1_data_q;
+  logic [25:0] record0_data;
+  logic [25:0] record1_data;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      record_valid <= 2'b00;
-    end else begin
-      record_valid <= {record1_valid, record0_valid};
-    end
-  end
-
-  logic record0_clk;
-  logic record1_clk;
-
-  clock_gate u_record0_gate (
-    .clk       (clk),
-    .enable    (record0_valid),
-    .scan_en   (scan_en),
-    .gated_clk (record0_clk)
-  );
-
-  clock_gate u_record1_gate (
-    .clk       (clk),
-    .enable    (record1_valid),
-    .scan_en   (scan_en),
-    .gated_clk (record1_clk)
-  );
-
-  always_ff @(posedge record0_clk) begin
-    record0_seq_q  <= record0_seq;
-    record0_data_q <= {record0_dedup, record0_lane, record0_handle};
-  end
-
-  always_ff @(posedge record1_clk) begin
-    record1_seq_q  <= record1_seq;
-    record1_data_q <= {record1_dedup, record1_lane, record1_handle};
-  end
+  assign record_valid = {record1_valid, record0_valid};
+  assign record0_data = {record0_dedup, record0_lane, record0_handle};
+  assign record1_data = {record1_dedup, record1_lane, record1_handle};
 
   // ---------------------------------------------------------------------------
   // Release rule
@@ -93,8 +61,8 @@ module cpl_unit (
   logic       in_error;
 
   for (genvar m = 0; m < 2; m++) begin : g_write
-    assign macro_write[m] = (record_valid[0] && (record0_seq_q[0] == 1'(m)))
-                            || (record_valid[1] && (record1_seq_q[0] == 1'(m)));
+    assign macro_write[m] = (record_valid[0] && (record0_seq[0] == 1'(m)))
+                            || (record_valid[1] && (record1_seq[0] == 1'(m)));
   end
 
   // The three conditions are flags for the current release_seq, registered
@@ -102,7 +70,11 @@ module cpl_unit (
   assign write_conflict = macro_write[release_seq[0]];
   assign read_go        = rc_acked && (covered || in_error) && !write_conflict;
 
-  logic release_clk;
+  // The sequence number after a release is kept in its own register, so the
+  // flags below need no incrementer.
+  logic        release_clk;
+  logic [15:0] release_after;
+  logic [15:0] release_second;
 
   clock_gate u_release_gate (
     .clk       (clk),
@@ -113,9 +85,13 @@ module cpl_unit (
 
   always_ff @(posedge release_clk) begin
     if (rst) begin
-      release_seq <= 16'd0;
+      release_seq    <= 16'd0;
+      release_after  <= 16'd1;
+      release_second <= 16'd2;
     end else begin
-      release_seq <= release_seq + 16'd1;
+      release_seq    <= release_after;
+      release_after  <= release_second;
+      release_second <= release_second + 16'd1;
     end
   end
 
@@ -151,38 +127,41 @@ module cpl_unit (
   end
 
   // Partner ack coverage, from the sign of ack - release_seq. ack_load
-  // settles late, so it only picks among four precomputed signs.
+  // settles late, so it only picks among four precomputed signs. A CRC
+  // error report loads its base minus one, which is compared as the base
+  // against the next sequence number.
   function automatic logic covers(input logic [15:0] ack, input logic [15:0] frame);
     return 16'(ack - frame) < 16'h8000;
   endfunction
 
-  logic [15:0] release_after;
-  logic        covered_next;
-
-  assign release_after = release_seq + 16'd1;
+  logic covered_next;
 
   always_comb begin
     case ({ack_load, read_go})
       2'b00:   covered_next = covers(ack_seq, release_seq);
       2'b01:   covered_next = covers(ack_seq, release_after);
-      2'b10:   covered_next = covers(ack_value, release_seq);
-      default: covered_next = covers(ack_value, release_after);
+      2'b10:   covered_next = ack_before ? covers(ack_base, release_after)
+                                         : covers(ack_base, release_seq);
+      default: covered_next = ack_before ? covers(ack_base, release_second)
+                                         : covers(ack_base, release_after);
     endcase
   end
 
-  // Errored range. error_start is loaded only while the link is up, when
-  // the range is not valid, so its current value is the next one whenever
-  // the next range is valid.
-  logic [15:0] error_length;
-  logic [15:0] offset_stay;
-  logic [15:0] offset_step;
-  logic        in_error_next;
+  // Errored range. A range is taken only while release_seq is at or before
+  // its start S, and release_seq then steps through it one record at a time,
+  // so equality with S and with the end replaces the range compare.
+  // error_start is loaded only while the link is up, when the range is not
+  // valid, so its current value is the next one whenever the next range is
+  // valid.
+  logic error_stay;
+  logic error_step;
+  logic in_error_next;
 
-  assign error_length  = error_end_next - error_start;
-  assign offset_stay   = release_seq - error_start;
-  assign offset_step   = release_after - error_start;
-  assign in_error_next = error_valid_next
-                         && (read_go ? (offset_step < error_length) : (offset_stay < error_length));
+  assign error_stay    = (release_seq == error_start)
+                         || (in_error && (release_seq != error_end_next));
+  assign error_step    = (release_after == error_start)
+                         || (in_error && (release_after != error_end_next));
+  assign in_error_next = error_valid_next && (read_go ? error_step : error_stay);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,11 +191,11 @@ module cpl_unit (
     logic [7:0]  address;
     logic [33:0] wdata;
 
-    assign write_second = record_valid[1] && (record1_seq_q[0] == 1'(m));
+    assign write_second = record_valid[1] && (record1_seq[0] == 1'(m));
     assign read_here    = read_go && (release_seq[0] == 1'(m));
     assign address      = !macro_write[m] ? release_seq[8:1]
-                          : write_second ? record1_seq_q[8:1] : record0_seq_q[8:1];
-    assign wdata        = {8'd0, write_second ? record1_data_q : record0_data_q};
+                          : write_second ? record1_seq[8:1] : record0_seq[8:1];
+    assign wdata        = {8'd0, write_second ? record1_data : record0_data};
 
     sram_cpl u_sram (
       .clk   (clk),

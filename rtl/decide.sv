@@ -49,6 +49,7 @@ module decide #(
   input  logic                          link_up,
   input  logic                          recovering,
   input  logic                          crc_error,
+  input  logic                          decide_enable,
   input  logic [15:0]                   ack_seq,
   input  logic                          credit_add,
   input  logic                          credit_load,
@@ -60,11 +61,11 @@ module decide #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]                   release_seq,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                          frame_room,
-  input  logic                          rc_room,
+  input  logic [2:0]                    frame_room,
+  input  logic [2:0]                    rc_room,
   input  logic                          dedup_enable,
 
-  // Decision pushes to link_tx, rc_port and cpl_unit, older first
+  // Registered pushes to link_tx, rc_port and cpl_unit, older first
   output logic                          push0_valid,
   output logic                          push0_kind,
   output logic [1:0]                    push0_op,
@@ -91,6 +92,8 @@ module decide #(
   output logic [7:0]                    slot_free0,
   output logic [7:0]                    slot_free1,
   output logic [15:0]                   next_seq,
+  output logic [15:0]                   seq_plus1,
+  output logic [15:0]                   seq_plus2,
   output logic                          ingest_enable,
   output logic [31:0]                   data_frames,
   output logic [31:0]                   ref_frames
@@ -122,27 +125,16 @@ module decide #(
   // Sequence numbers
   // ---------------------------------------------------------------------------
 
-  // One or two is added to the low byte, and the high byte is incremented from
-  // its register and taken on a carry, so the late decide1 only selects among
-  // finished sums. The selects are written as AND-OR so that synthesis does
-  // not fold them back into an adder operand.
-  logic [8:0]  low_plus1;
-  logic [8:0]  low_plus2;
-  logic [7:0]  high_plus1;
-  logic [15:0] seq_plus1;
-  logic [15:0] seq_plus2;
-  logic [9:0]  seq_less511;
-  logic [9:0]  less511_plus1;
-  logic [9:0]  less511_plus2;
+  // next_seq + 1 and next_seq + 2 are registers of their own, so decide1
+  // only selects between flops. With one adder behind the select, synthesis
+  // made decide1 the carry-in and rippled it through the low byte.
+  logic [15:0] seq_plus3;
+  logic [15:0] seq_plus4;
   logic        seq_clk;
 
-  assign low_plus1     = {1'b0, next_seq[7:0]} + 9'd1;
-  assign low_plus2     = {1'b0, next_seq[7:0]} + 9'd2;
-  assign high_plus1    = next_seq[15:8] + 8'd1;
-  assign seq_plus1     = {low_plus1[8] ? high_plus1 : next_seq[15:8], low_plus1[7:0]};
-  assign seq_plus2     = {low_plus2[8] ? high_plus1 : next_seq[15:8], low_plus2[7:0]};
-  assign less511_plus1 = next_seq[9:0] + 10'd514;
-  assign less511_plus2 = next_seq[9:0] + 10'd515;
+  // seq_plus4 is formed from seq_plus1 so that the two sums share no operand
+  assign seq_plus3 = seq_plus2 + 16'd1;
+  assign seq_plus4 = seq_plus1 + 16'd3;
 
   clock_gate u_seq_gate (
     .clk       (clk),
@@ -153,11 +145,13 @@ module decide #(
 
   always_ff @(posedge seq_clk) begin
     if (rst) begin
-      next_seq    <= 16'd0;
-      seq_less511 <= 10'd513;
+      next_seq  <= 16'd0;
+      seq_plus1 <= 16'd1;
+      seq_plus2 <= 16'd2;
     end else begin
-      next_seq    <= ({16{decide1}} & seq_plus2) | ({16{!decide1}} & seq_plus1);
-      seq_less511 <= ({10{decide1}} & less511_plus2) | ({10{!decide1}} & less511_plus1);
+      next_seq  <= decide1 ? seq_plus2 : seq_plus1;
+      seq_plus1 <= decide1 ? seq_plus3 : seq_plus2;
+      seq_plus2 <= decide1 ? seq_plus4 : seq_plus3;
     end
   end
 
@@ -178,13 +172,12 @@ module decide #(
   // ---------------------------------------------------------------------------
 
   // next_seq - release_seq lies in 0..512, so ten bits decide it, and equality
-  // with next_seq - 512 or with the registered next_seq - 511 replaces a
-  // subtract and compare.
+  // with next_seq - 512 or next_seq - 511 replaces a subtract and compare
   logic full_512;
   logic full_511;
 
   assign full_512 = release_seq[9:0] == {~next_seq[9], next_seq[8:0]};
-  assign full_511 = full_512 || (release_seq[9:0] == seq_less511);
+  assign full_511 = full_512 || (release_seq[9:0] == {~seq_plus1[9], seq_plus1[8:0]});
 
   // ---------------------------------------------------------------------------
   // Match
@@ -213,7 +206,32 @@ module decide #(
   logic credit_ok0;
   logic credit_ok1;
 
-  assign go = link_up && !recovering && !crc_error && !clear_busy && frame_room && rc_room;
+  // The queues hold the pushes of the previous cycle only from the next
+  // cycle on. Their room flags are given for none, one and two more entries,
+  // and the push register picks one.
+  // The push valids are copied here in inverted form, so that synthesis
+  // does not merge the copies with the outgoing ones, which placement pulls
+  // toward the queues.
+  logic idle0;
+  logic idle1;
+  logic frame_ok;
+  logic rc_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle0 <= 1'b1;
+      idle1 <= 1'b1;
+    end else begin
+      idle0 <= !decide0;
+      idle1 <= !decide1;
+    end
+  end
+
+  assign frame_ok = !idle1 ? frame_room[2] : (!idle0 ? frame_room[1] : frame_room[0]);
+  assign rc_ok    = !idle1 ? rc_room[2] : (!idle0 ? rc_room[1] : rc_room[0]);
+
+  // decide_enable is link_up without recovery or a report, in one flop
+  assign go = decide_enable && !clear_busy && frame_ok && rc_ok;
 
   assign credit_ok0 = hit0 ? has_1 : has_17;
   assign credit_ok1 = (hit0 && hit1) ? has_2 : ((hit0 || hit1) ? has_18 : has_34);
@@ -283,10 +301,10 @@ module decide #(
     end
   end
 
+  // A match on the older decision of the cycle is resolved after the push
+  // register, to keep hit0 off the payload selects
   always_comb begin
-    if (older_hit1) begin
-      reference1 = {segment_handle[0], next_seq};
-    end else if (head_window_hit[1]) begin
+    if (head_window_hit[1]) begin
       reference1 = window_payload[1];
     end else begin
       reference1 = head_payload[1];
@@ -420,32 +438,78 @@ module decide #(
   );
 
   // ---------------------------------------------------------------------------
-  // Pushes
+  // Push register
   // ---------------------------------------------------------------------------
 
-  assign push0_valid      = decide0;
-  assign push0_kind       = hit0;
-  assign push0_op         = {1'b0, hit0};
-  assign push0_lane       = head_lane[0];
-  assign push0_slot       = head_slot[0];
-  assign push0_seq        = next_seq;
-  assign push0_handle     = segment_handle[0];
-  assign push0_target     = hit0 ? reference0[39:16] : segment_handle[0];
-  assign push0_ref_handle = hit0 ? reference0[39:16] : 24'd0;
-  assign push0_ref_seq    = hit0 ? reference0[15:0] : 16'd0;
-  assign push0_crc        = segment_crc[0];
+  // The pushes are registered here and written into the far queues one cycle
+  // later. link_tx and rc_port bypass this register into their issue and
+  // output stages, so no port latency moves.
+  logic push0_clk;
+  logic push1_clk;
 
-  assign push1_valid      = decide1;
-  assign push1_kind       = hit1;
-  assign push1_op         = {1'b0, hit1};
-  assign push1_lane       = head_lane[1];
-  assign push1_slot       = head_slot[1];
-  assign push1_seq        = seq_plus1;
-  assign push1_handle     = segment_handle[1];
-  assign push1_target     = hit1 ? reference1[39:16] : segment_handle[1];
-  assign push1_ref_handle = hit1 ? reference1[39:16] : 24'd0;
-  assign push1_ref_seq    = hit1 ? reference1[15:0] : 16'd0;
-  assign push1_crc        = segment_crc[1];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push0_valid <= 1'b0;
+      push1_valid <= 1'b0;
+    end else begin
+      push0_valid <= decide0;
+      push1_valid <= decide1;
+    end
+  end
+
+  clock_gate u_push0_gate (
+    .clk       (clk),
+    .enable    (head_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (push0_clk)
+  );
+
+  clock_gate u_push1_gate (
+    .clk       (clk),
+    .enable    (head_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (push1_clk)
+  );
+
+  // The payload of a match is stored as read, and the kind picks it after
+  // the register, so the hit flags drive only the kind bits here.
+  logic [39:0] push0_reference;
+  logic [39:0] push1_reference;
+  logic [39:0] push1_match;
+  logic        push1_older;
+
+  always_ff @(posedge push0_clk) begin
+    push0_kind      <= hit0;
+    push0_lane      <= head_lane[0];
+    push0_slot      <= head_slot[0];
+    push0_seq       <= next_seq;
+    push0_handle    <= segment_handle[0];
+    push0_reference <= reference0;
+    push0_crc       <= segment_crc[0];
+  end
+
+  always_ff @(posedge push1_clk) begin
+    push1_kind      <= hit1;
+    push1_older     <= older_hit1;
+    push1_lane      <= head_lane[1];
+    push1_slot      <= head_slot[1];
+    push1_seq       <= seq_plus1;
+    push1_handle    <= segment_handle[1];
+    push1_reference <= reference1;
+    push1_crc       <= segment_crc[1];
+  end
+
+  assign push1_match = push1_older ? {push0_handle, push0_seq} : push1_reference;
+
+  assign push0_op         = {1'b0, push0_kind};
+  assign push0_target     = push0_kind ? push0_reference[39:16] : push0_handle;
+  assign push0_ref_handle = push0_kind ? push0_reference[39:16] : 24'd0;
+  assign push0_ref_seq    = push0_kind ? push0_reference[15:0] : 16'd0;
+
+  assign push1_op         = {1'b0, push1_kind};
+  assign push1_target     = push1_kind ? push1_match[39:16] : push1_handle;
+  assign push1_ref_handle = push1_kind ? push1_match[39:16] : 24'd0;
+  assign push1_ref_seq    = push1_kind ? push1_match[15:0] : 16'd0;
 
   // ---------------------------------------------------------------------------
   // Slot frees of hits

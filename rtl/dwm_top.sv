@@ -136,10 +136,12 @@ module dwm_top #(
   logic [7:0]           hit_free0;
   logic [7:0]           hit_free1;
   logic [15:0]          next_seq;
+  logic [15:0]          seq_plus1;
+  logic [15:0]          seq_plus2;
   logic [31:0]          data_count;
   logic [31:0]          ref_count;
 
-  logic                 frame_room;
+  logic [2:0]           frame_room;
   logic                 init_sent;
   logic                 tx_idle;
   logic [1:0]           buf_rd_en;
@@ -150,7 +152,8 @@ module dwm_top #(
   logic                 recovering;
   logic [15:0]          ack_seq;
   logic                 ack_load;
-  logic [15:0]          ack_value;
+  logic [15:0]          ack_base;
+  logic                 ack_before;
   logic                 credit_add;
   logic                 credit_load;
   logic [15:0]          credit_count;
@@ -161,7 +164,8 @@ module dwm_top #(
   logic                 init_request;
   logic [7:0]           init_epoch;
 
-  logic                 rc_room;
+  logic [2:0]           rc_room;
+  logic                 decide_enable;
   logic                 rc_ack;
   logic                 rc_synced;
   logic [15:0]          release_seq;
@@ -326,6 +330,7 @@ module dwm_top #(
     .link_up            (link_up),
     .recovering         (recovering),
     .crc_error          (crc_error),
+    .decide_enable      (decide_enable),
     .ack_seq            (ack_seq),
     .credit_add         (credit_add),
     .credit_load        (credit_load),
@@ -360,6 +365,8 @@ module dwm_top #(
     .slot_free0         (hit_free0),
     .slot_free1         (hit_free1),
     .next_seq           (next_seq),
+    .seq_plus1          (seq_plus1),
+    .seq_plus2          (seq_plus2),
     .ingest_enable      (ingest_allowed),
     .data_frames        (data_count),
     .ref_frames         (ref_count)
@@ -420,6 +427,10 @@ module dwm_top #(
     .link_rx_valid    (link_rx_valid),
     .link_rx_data     (link_rx_data),
     .next_seq         (next_seq),
+    .seq_plus1        (seq_plus1),
+    .seq_plus2        (seq_plus2),
+    .pushed0          (push0_valid),
+    .pushed1          (push1_valid),
     .release_seq      (release_seq),
     .tx_idle          (tx_idle),
     .init_sent        (init_sent),
@@ -428,9 +439,11 @@ module dwm_top #(
     .ingest_enable    (ingest_enable),
     .link_up          (link_up),
     .recovering       (recovering),
+    .decide_enable    (decide_enable),
     .ack_seq          (ack_seq),
     .ack_load         (ack_load),
-    .ack_value        (ack_value),
+    .ack_base         (ack_base),
+    .ack_before       (ack_before),
     .credit_add       (credit_add),
     .credit_load      (credit_load),
     .credit_count     (credit_count),
@@ -487,7 +500,8 @@ module dwm_top #(
     .rc_ack           (rc_ack),
     .ack_seq          (ack_seq),
     .ack_load         (ack_load),
-    .ack_value        (ack_value),
+    .ack_base         (ack_base),
+    .ack_before       (ack_before),
     .error_valid_next (error_valid_next),
     .error_start      (error_start),
     .error_end_next   (error_end_next),

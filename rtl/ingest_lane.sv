@@ -162,10 +162,11 @@ module ingest_lane (
   logic dropped_q;
 
   assign slot_left    = ~&busy_next;
-  assign ready_idle   = ingest_enable & (inside_next | slot_left);
-  assign ready_first  = ingest_enable;
-  assign ready_follow = ingest_enable & ((inside_next & (beat_count_next != 4'd15)) | slot_left);
-  assign ready_next   = !accept ? ready_idle : lane_first ? ready_first : ready_follow;
+  // ingest_enable falls late on a CRC error report, so it is the last gate
+  assign ready_idle   = inside_next | slot_left;
+  assign ready_first  = 1'b1;
+  assign ready_follow = (inside_next & (beat_count_next != 4'd15)) | slot_left;
+  assign ready_next   = ingest_enable & (!accept ? ready_idle : lane_first ? ready_first : ready_follow);
 
   always_ff @(posedge clk) begin
     if (rst) begin

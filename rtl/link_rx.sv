@@ -14,6 +14,10 @@ module link_rx (
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [15:0] next_seq,
+  input  logic [15:0] seq_plus1,
+  input  logic [15:0] seq_plus2,
+  input  logic        pushed0,
+  input  logic        pushed1,
   input  logic [15:0] release_seq,
   input  logic        tx_idle,
   input  logic        init_sent,
@@ -23,9 +27,11 @@ module link_rx (
   output logic        ingest_enable,
   output logic        link_up,
   output logic        recovering,
+  output logic        decide_enable,
   output logic [15:0] ack_seq,
   output logic        ack_load,
-  output logic [15:0] ack_value,
+  output logic [15:0] ack_base,
+  output logic        ack_before,
   output logic        credit_add,
   output logic        credit_load,
   output logic [15:0] credit_count,
@@ -95,14 +101,37 @@ module link_rx (
   assign message_seq   = message_body[23:8];
   assign message_base  = message_body[39:24];
 
-  // Outstanding range (ack, next_seq - 1], modulo 2^16
-  logic [15:0] seq_offset;
-  logic [15:0] outstanding;
+  // Outstanding range (ack, next_seq - 1], modulo 2^16, taken as [A, N)
+  // with A = ack + 1 in a register of its own. x lies in it when x >= A and
+  // x < N, or either when the range wraps (A > N). The three compares of
+  // flops run side by side, because a subtract ahead of a compare did not
+  // fit the cycle after placement. N is registered here for none, one and
+  // two decisions still in the push register, from the sequence registers
+  // of decide.
+  logic [15:0] ack_next;
+  logic [15:0] seq_limit [3];
+  logic [2:0]  seq_inside;
+  logic        seq_above;
   logic        seq_outstanding;
 
-  assign seq_offset      = message_seq - ack_seq - 16'd1;
-  assign outstanding     = next_seq - ack_seq - 16'd1;
-  assign seq_outstanding = seq_offset < outstanding;
+  always_ff @(posedge clk) begin
+    seq_limit[0] <= next_seq;
+    seq_limit[1] <= seq_plus1;
+    seq_limit[2] <= seq_plus2;
+  end
+
+  assign seq_above = message_seq >= ack_next;
+
+  for (genvar k = 0; k < 3; k++) begin : g_inside
+    logic below;
+    logic wraps;
+
+    assign below         = message_seq < seq_limit[k];
+    assign wraps         = ack_next > seq_limit[k];
+    assign seq_inside[k] = wraps ? (seq_above || below) : (seq_above && below);
+  end
+
+  assign seq_outstanding = pushed1 ? seq_inside[2] : (pushed0 ? seq_inside[1] : seq_inside[0]);
 
   logic waiting;
   logic take_ack;
@@ -189,25 +218,27 @@ module link_rx (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= LINK_DOWN;
-      link_up      <= 1'b0;
-      recovering   <= 1'b0;
-      init_request <= 1'b0;
-      credit_add   <= 1'b0;
-      credit_load  <= 1'b0;
-      crc_error    <= 1'b0;
-      clear_seen   <= 1'b0;
-      timer_run    <= 1'b1;
+      state         <= LINK_DOWN;
+      decide_enable <= 1'b0;
+      link_up       <= 1'b0;
+      recovering    <= 1'b0;
+      init_request  <= 1'b0;
+      credit_add    <= 1'b0;
+      credit_load   <= 1'b0;
+      crc_error     <= 1'b0;
+      clear_seen    <= 1'b0;
+      timer_run     <= 1'b1;
     end else begin
-      state        <= state_next;
-      link_up      <= (state_next == LINK_UP) || (state_next == LINK_RECOVER_UP);
-      recovering   <= (state_next == LINK_DRAIN) || (state_next == LINK_RECOVER_WAIT)
-                      || (state_next == LINK_RECOVER_UP);
-      init_request <= ((state == LINK_DOWN) && timeout) || new_epoch;
-      credit_add   <= take_credit;
-      credit_load  <= take_reply;
-      crc_error    <= take_error;
-      clear_seen   <= (state == LINK_DRAIN) && !drain_done && (clear_seen || clear_busy);
+      state         <= state_next;
+      decide_enable <= state_next == LINK_UP;
+      link_up       <= (state_next == LINK_UP) || (state_next == LINK_RECOVER_UP);
+      recovering    <= (state_next == LINK_DRAIN) || (state_next == LINK_RECOVER_WAIT)
+                       || (state_next == LINK_RECOVER_UP);
+      init_request  <= ((state == LINK_DOWN) && timeout) || new_epoch;
+      credit_add    <= take_credit;
+      credit_load   <= take_reply;
+      crc_error     <= take_error;
+      clear_seen    <= (state == LINK_DRAIN) && !drain_done && (clear_seen || clear_busy);
       if (init_sent) begin
         timer_run <= 1'b1;
       end else if (take_reply || timeout) begin
@@ -261,15 +292,17 @@ module link_rx (
   // Acknowledgment and credit registers
   // ---------------------------------------------------------------------------
 
-  logic ack_clk;
+  logic        ack_clk;
+  logic [15:0] ack_value;
 
   // The value is chosen by type alone, so the completion unit can look
   // ahead at it before the take decision settles. A CRC error report for S
-  // acknowledges S - 1.
-  assign ack_load  = take_ack || take_error || take_reply;
-  assign ack_value = (message_type == TYPE_INIT_REPLY) ? message_base
-                     : (message_type == TYPE_CRC_ERROR) ? message_seq - 16'd1
-                     : message_seq;
+  // acknowledges S - 1. The completion unit takes the value as a base and a
+  // flag for the minus one, to keep the decrement off its compare.
+  assign ack_load   = take_ack || take_error || take_reply;
+  assign ack_base   = (message_type == TYPE_INIT_REPLY) ? message_base : message_seq;
+  assign ack_before = message_type == TYPE_CRC_ERROR;
+  assign ack_value  = ack_before ? message_seq - 16'd1 : ack_base;
 
   clock_gate u_ack_gate (
     .clk       (clk),
@@ -280,9 +313,11 @@ module link_rx (
 
   always_ff @(posedge ack_clk) begin
     if (rst) begin
-      ack_seq <= 16'hFFFF;
+      ack_seq  <= 16'hFFFF;
+      ack_next <= 16'd0;
     end else begin
-      ack_seq <= ack_value;
+      ack_seq  <= ack_value;
+      ack_next <= ack_before ? message_seq : ack_base + 16'd1;
     end
   end
 

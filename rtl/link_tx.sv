@@ -27,7 +27,7 @@ module link_tx
   input  logic [23:0]  push1_ref_handle,
   input  logic [15:0]  push1_ref_seq,
   input  logic [31:0]  push1_crc,
-  output logic         frame_room,
+  output logic [2:0]   frame_room,
 
   input  logic         init_request,
   input  logic [7:0]   init_epoch,
@@ -101,8 +101,10 @@ module link_tx
       .gated_clk (entry_clk)
     );
 
+    // The data is picked by the write pointer alone, and the valids only
+    // enable the clock
     always_ff @(posedge entry_clk) begin
-      entry <= load_push0 ? push0_entry : push1_entry;
+      entry <= (write_ptr[2:0] == 3'(i)) ? push0_entry : push1_entry;
     end
 
     assign queue_entry[i] = entry;
@@ -128,10 +130,16 @@ module link_tx
   logic       start_data;
   logic       last_beat;
 
-  assign head_kind      = queue_entry[issue_ptr[2:0]][KIND];
-  assign head_lane      = queue_entry[issue_ptr[2:0]][LANE];
-  assign head_slot      = queue_entry[issue_ptr[2:0]][SLOT +: 3];
-  assign frames_waiting = write_ptr != issue_ptr;
+  // The pushes are written one cycle after their decision. A frame that
+  // has just been decided starts from the push register, so the header
+  // keeps its cycle, and the header fields are fetched later from its entry.
+  logic stored_waiting;
+
+  assign stored_waiting = write_ptr != issue_ptr;
+  assign head_kind      = stored_waiting ? queue_entry[issue_ptr[2:0]][KIND] : push0_kind;
+  assign head_lane      = stored_waiting ? queue_entry[issue_ptr[2:0]][LANE] : push0_lane;
+  assign head_slot      = stored_waiting ? queue_entry[issue_ptr[2:0]][SLOT +: 3] : push0_slot;
+  assign frames_waiting = stored_waiting || push0_valid;
   assign init_waiting   = init_pending || init_request;
   assign last_beat      = data_beat == 4'd15;
 
@@ -208,7 +216,7 @@ module link_tx
   logic [2:0] stage_init;
   logic [1:0] stage_lane;
   logic [2:0] stage_last;
-  logic [2:0] stage_index [3];
+  logic [7:0] stage_select;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,9 +231,7 @@ module link_tx
     stage_init     <= {stage_init[1:0], issue_init};
     stage_lane     <= {stage_lane[0], issue_lane};
     stage_last     <= {stage_last[1:0], issue_last};
-    stage_index[0] <= issue_index;
-    stage_index[1] <= stage_index[0];
-    stage_index[2] <= stage_index[1];
+    stage_select   <= 8'd1 << issue_index;
   end
 
   // Transport register
@@ -250,23 +256,44 @@ module link_tx
   // Header build
   // ---------------------------------------------------------------------------
 
-  // The header fields are read from the queue two cycles before the header
-  // is on the port and held for one cycle, so that the CRC starts from
-  // flops. The entry stays allocated until the header is sent.
+  // The entry is read into a register three cycles before the header is on
+  // the port, with a one-hot select, and the header fields are formed from
+  // that register one cycle later, so that the CRC starts from flops. The
+  // queue entries sit between decide and this unit, so the read gets a
+  // cycle of its own. The entry stays allocated until the header is sent.
   localparam logic [8191:0] HEADER_MATRIX = crc32c_data_matrix(28);
   localparam logic [31:0]   HEADER_OFFSET = crc32c_data_offset(28);
 
-  logic [2:0]   fetch_index;
-  logic         fetch_ref;
-  logic         fetch_clk;
-  logic [119:0] fetch_fields;
-  logic [119:0] header_fields;
-  logic         send_single;
-  logic [223:0] header_body;
-  logic [31:0]  header_crc;
+  logic                  read_clk;
+  logic [ENTRY_BITS-1:0] read_entry;
+  logic [ENTRY_BITS-1:0] fetch_entry;
+  logic                  fetch_ref;
+  logic                  fetch_clk;
+  logic [119:0]          fetch_fields;
+  logic [119:0]          header_fields;
+  logic                  send_single;
+  logic [223:0]          header_body;
+  logic [31:0]           header_crc;
 
-  assign fetch_index = stage_index[1];
-  assign fetch_ref   = queue_entry[fetch_index][KIND];
+  always_comb begin
+    read_entry = '0;
+    for (int i = 0; i < 8; i++) begin
+      read_entry = read_entry | ({ENTRY_BITS{stage_select[i]}} & queue_entry[i]);
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (stage_valid[0] && stage_header[0] && !stage_init[0]),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    fetch_entry <= read_entry;
+  end
+
+  assign fetch_ref = fetch_entry[KIND];
 
   always_comb begin
     fetch_fields = '0;
@@ -276,12 +303,12 @@ module link_tx
       fetch_fields[31:24] = init_epoch;
     end else begin
       fetch_fields[3:0]    = fetch_ref ? 4'd2 : 4'd1;
-      fetch_fields[4]      = queue_entry[fetch_index][LANE];
-      fetch_fields[23:8]   = queue_entry[fetch_index][SEQ +: 16];
-      fetch_fields[47:24]  = queue_entry[fetch_index][HANDLE +: 24];
-      fetch_fields[71:48]  = fetch_ref ? queue_entry[fetch_index][REF_HANDLE +: 24] : 24'd0;
-      fetch_fields[87:72]  = fetch_ref ? queue_entry[fetch_index][REF_SEQ +: 16] : 16'd0;
-      fetch_fields[119:88] = queue_entry[fetch_index][CRC +: 32];
+      fetch_fields[4]      = fetch_entry[LANE];
+      fetch_fields[23:8]   = fetch_entry[SEQ +: 16];
+      fetch_fields[47:24]  = fetch_entry[HANDLE +: 24];
+      fetch_fields[71:48]  = fetch_ref ? fetch_entry[REF_HANDLE +: 24] : 24'd0;
+      fetch_fields[87:72]  = fetch_ref ? fetch_entry[REF_SEQ +: 16] : 16'd0;
+      fetch_fields[119:88] = fetch_entry[CRC +: 32];
     end
   end
 
@@ -366,17 +393,20 @@ module link_tx
   assign free_ptr_next = free_ptr + {3'd0, send_header && !stage_init[2]};
   assign queued_next   = write_ptr_next - free_ptr_next;
 
+  // Bit k of frame_room holds for k more entries in the push register
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr  <= 4'd0;
       issue_ptr  <= 4'd0;
       free_ptr   <= 4'd0;
-      frame_room <= 1'b1;
+      frame_room <= 3'b111;
     end else begin
       write_ptr  <= write_ptr_next;
       issue_ptr  <= issue_ptr + {3'd0, start_frame};
       free_ptr   <= free_ptr_next;
-      frame_room <= queued_next <= 4'd6;
+      for (int k = 0; k < 3; k++) begin
+        frame_room[k] <= queued_next <= 4'(6 - k);
+      end
     end
   end
 
@@ -385,7 +415,8 @@ module link_tx
   // ---------------------------------------------------------------------------
 
   // A slot frees after the read of its 16th beat, or when a CRC error report
-  // drops its frame before the header was issued.
+  // drops its frame before the header was issued. The dropped frames include
+  // the pushes that are not yet written.
   logic [3:0] waiting_count;
   logic [7:0] drop_free [2];
   logic [7:0] read_free [2];
@@ -401,6 +432,12 @@ module link_tx
       if (crc_error && ({1'b0, offset} < waiting_count) && !queue_entry[i][KIND]) begin
         drop_free[queue_entry[i][LANE]][queue_entry[i][SLOT +: 3]] = 1'b1;
       end
+    end
+    if (crc_error && push0_valid && !push0_kind) begin
+      drop_free[push0_lane][push0_slot] = 1'b1;
+    end
+    if (crc_error && push1_valid && !push1_kind) begin
+      drop_free[push1_lane][push1_slot] = 1'b1;
     end
   end
 
@@ -435,7 +472,7 @@ module link_tx
   // Idle
   // ---------------------------------------------------------------------------
 
-  assign tx_idle = (write_ptr == free_ptr) && !data_active && !init_pending && !issue_valid
+  assign tx_idle = (write_ptr == free_ptr) && !push0_valid && !data_active && !init_pending && !issue_valid
                    && (stage_valid == 3'b000) && !link_tx_valid;
 
   // ---------------------------------------------------------------------------
@@ -445,8 +482,6 @@ module link_tx
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!push1_valid || push0_valid);
-      assert (!(crc_error && push0_valid));
-      assert (!push0_valid || frame_room);
     end
   end
 

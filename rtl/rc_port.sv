@@ -15,7 +15,7 @@ module rc_port (
   input  logic [1:0]  push1_op,
   input  logic [23:0] push1_handle,
   input  logic [23:0] push1_target,
-  output logic        rc_room,
+  output logic [2:0]  rc_room,
 
   output logic        rc_req_valid,
   input  logic        rc_req_ready,
@@ -35,7 +35,8 @@ module rc_port (
   // Request queue
   // ---------------------------------------------------------------------------
 
-  // Decide pushes NEW and REF only, so op bit 0 is stored
+  // The pushes come from the push register in decide, one cycle after their
+  // decision. Decide pushes NEW and REF only, so op bit 0 is stored.
   localparam int ENTRY_BITS = 49;
 
   logic [4:0] write_ptr;
@@ -68,8 +69,10 @@ module rc_port (
       .gated_clk (entry_clk)
     );
 
+    // The data is picked by the write pointer alone, and the valids only
+    // enable the clock
     always_ff @(posedge entry_clk) begin
-      entry <= load_push0 ? push0_entry : push1_entry;
+      entry <= (write_ptr[3:0] == 4'(i)) ? push0_entry : push1_entry;
     end
 
     assign queue_entry[i] = entry;
@@ -79,7 +82,13 @@ module rc_port (
   // Output register
   // ---------------------------------------------------------------------------
 
+  // With the stored entries used up, the head is the older push of this
+  // cycle, taken straight from the push register. Its entry is still
+  // written, behind the read pointer.
   logic                  sync_pending;
+  logic                  stored_empty;
+  logic [15:0]           read_select;
+  logic [ENTRY_BITS-1:0] stored_head;
   logic                  queue_empty;
   logic                  output_free;
   logic                  pop;
@@ -87,11 +96,18 @@ module rc_port (
   logic                  output_clk;
   logic [ENTRY_BITS-1:0] head_entry;
 
-  assign queue_empty = write_ptr == read_ptr;
-  assign output_free = !rc_req_valid || rc_req_ready;
-  assign pop         = output_free && !sync_pending && !queue_empty;
-  assign output_load = output_free && (sync_pending || !queue_empty);
-  assign head_entry  = queue_entry[read_ptr[3:0]];
+  always_comb begin
+    stored_head = '0;
+    for (int i = 0; i < 16; i++) begin
+      stored_head = stored_head | ({ENTRY_BITS{read_select[i]}} & queue_entry[i]);
+    end
+  end
+
+  assign queue_empty  = stored_empty && !push0_valid;
+  assign output_free  = !rc_req_valid || rc_req_ready;
+  assign pop          = output_free && !sync_pending && !queue_empty;
+  assign output_load  = output_free && (sync_pending || !queue_empty);
+  assign head_entry   = stored_empty ? push0_entry : stored_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,9 +161,11 @@ module rc_port (
   end
 
   // rc_req_ready arrives late in the cycle, so it only picks between the
-  // room values prepared for a pop and for none, and it gates the read
-  // pointers. The pointer after a pop is kept in its own register, which
+  // room and empty values prepared for a pop and for none, and it gates the
+  // read pointers. The pointer after a pop is kept in its own register, which
   // keeps synthesis from making the pop the carry-in of an incrementer.
+  // Bit k of rc_room holds for k more entries in the push register, where
+  // decide adds its own pushes of this cycle.
   logic read_clk;
 
   assign queued_stay = write_ptr_next - read_ptr;
@@ -155,11 +173,15 @@ module rc_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= 5'd0;
-      rc_room   <= 1'b1;
+      write_ptr    <= 5'd0;
+      rc_room      <= 3'b111;
+      stored_empty <= 1'b1;
     end else begin
-      write_ptr <= write_ptr_next;
-      rc_room   <= pop ? (queued_pop <= 5'd14) : (queued_stay <= 5'd14);
+      write_ptr    <= write_ptr_next;
+      stored_empty <= pop ? (queued_pop == 5'd0) : (queued_stay == 5'd0);
+      for (int k = 0; k < 3; k++) begin
+        rc_room[k] <= pop ? (queued_pop <= 5'(14 - k)) : (queued_stay <= 5'(14 - k));
+      end
     end
   end
 
@@ -174,9 +196,11 @@ module rc_port (
     if (rst) begin
       read_ptr      <= 5'd0;
       read_ptr_step <= 5'd1;
+      read_select   <= 16'd1;
     end else begin
       read_ptr      <= read_ptr_step;
       read_ptr_step <= read_ptr_step + 5'd1;
+      read_select   <= {read_select[14:0], read_select[15]};
     end
   end
 
@@ -222,7 +246,6 @@ module rc_port (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!push1_valid || push0_valid);
-      assert (!push0_valid || rc_room);
       assert (!push0_valid || (push0_op[1] == 1'b0));
       assert (!push1_valid || (push1_op[1] == 1'b0));
     end

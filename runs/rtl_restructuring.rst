@@ -12,7 +12,7 @@ flops in place. It ended at a setup WNS of -3,468 ps. Its result queue has
 eight slots, so it was built from RTL with an eight-entry window, before
 commit 51603da set the depth to four.
 
-The changes below start from commit 51603da and are not yet committed. Each
+The changes below start from commit 51603da and were committed as cdf18b8. Each
 step was synthesized with the project's ORFS settings (``flow/config.mk``,
 4 threads, own build folder) and timed in OpenSTA with the SS LVT and RVT
 libraries, the three fakeram libraries and ``constraints/func.sdc``. That
@@ -139,3 +139,146 @@ synthesis and placement, so the port paths can still come out short. The
 closest internal paths after the change are the new release flags
 (``in_error`` +144 ps, ``covered`` +164 ps), the decide pointers (+156 ps) and
 the frame counters (+157 ps). Hold, scan and formal equivalence were not run.
+
+
+6 Second round
+==============
+
+6.1 Run
+-------
+
+Commit cdf18b8 was placed with ``make place`` (``build/lead/flow/place.odb``)
+and timed with the placement parasitics estimate at SS in func mode, with
+ideal clocks, 5% OCV, 30 ps uncertainty and scan flops in place. It ended at
+a setup WNS of -375.7 ps, a TNS of -325.4 ns and 1,719 failing endpoints.
+Most of them were wire-dominated paths between the decide stage in the
+center column and the queues at the south edge. The changes below were each
+placed again with ``make place`` at 8 threads in ``build/rtl-timing2``, and
+the failing paths were binned by start and end register group.
+
+6.2 Decision pushes
+-------------------
+
+The decision was formed late in the cycle and then selected the data and
+enables of the frame queue (``link_tx``) and the reference-count queue
+(``rc_port``) across the die, and it also waited on the room flags from those
+units. Both directions crossed 100 um or more.
+
+The pushes are now registered in ``decide`` and written into both queues and
+into the completion macros one cycle later. ``link_tx`` issues a frame whose
+entry is not yet written from the push register, and ``rc_port`` loads its
+output register from it when no stored entry is older, so the header still
+leaves at D+6 and the request at D+2. The completion unit uses the push
+register as its record register, so a record is still written at D+1. Each
+unit now returns three room flags (for none, one and two more entries), and
+an inverted local copy of the push valids picks one in ``decide``. Synthesis
+had merged a plain copy with the outgoing valids. A CRC error report also
+frees the slots of data frames still in the push register.
+
+The link state that gates a decision is one flop (``decide_enable``, the
+LINK_UP state). The sequence counter keeps next_seq + 1 and next_seq + 2 in
+registers of their own. With an adder behind the select, synthesis had made
+decide1 the carry-in of the low byte (-303 ps into ``next_seq`` in the first
+trial). A matched payload is stored as read and picked by the kind after the
+register, so the hit flags no longer drive 64 select lines. Queue entries
+take their data by the write pointer alone. The ``rc_port`` read is a
+one-hot AND-OR with a registered empty flag, and ``link_tx`` reads the header
+entry into a register one cycle earlier, because the queue entries are now
+placed between ``decide`` and their unit.
+
+6.3 Link message decode
+-----------------------
+
+The outstanding-range check of ACK and CRC_ERROR was a subtract followed by a
+compare. Arithmetic of 16 bits maps to a carry chain of about 600 ps at SS, so
+a first attempt that subtracted on the input register path failed at
+-401 ps. The range (ack, next_seq - 1] is now tested as [A, N) with
+A = ack + 1 in its own register, by three parallel compares of flops (x >= A,
+x < N and the wrap A > N). N is taken from registered copies of next_seq,
+next_seq + 1 and next_seq + 2, and the push valids pick the one that holds.
+The lane ready register applies ``ingest_enable`` as its last gate.
+
+6.4 Completion flags
+--------------------
+
+``release_seq`` + 1 and + 2 are registers, so the flags need no incrementer.
+The errored-range flag uses equality with the start and the end of the range
+instead of a range compare. This holds because a report is taken only for a
+sequence number in the outstanding range, so ``release_seq`` is at or before
+the start S, and it then steps through the range one record at a time. The
+partner ack is given to the completion unit as a base and a flag for the
+minus one of a CRC error report, and the flag shifts the compared sequence
+number by one.
+
+6.5 Smaller paths
+-----------------
+
+The drop pulses of the lanes are registered in ``cfg_sync`` before the
+counter, so ``DROPPED`` counts one cycle later. The reset synchronizer and the
+order queue paths were left to placement and passed after the changes above.
+A second copy of the result queue read pointer was tried for the head field
+selects. It was placed at -18.0 ps (``u_result`` to ``u_insert``) and was not
+kept.
+
+6.6 Results
+-----------
+
+The placed figures of commit cdf18b8 and of the changed RTL
+(``build/rtl-timing2/flow3/place.odb``) are given in the following table.
+
+=========================  ==============  ==============
+Figure                     cdf18b8         Changed
+=========================  ==============  ==============
+Setup WNS                  -375.7 ps       +18.8 ps
+Setup TNS                  -325.4 ns       0
+Failing endpoints          1,719           0
+Hold WNS (ideal clocks)    +12.2 ps        +11.4 ps
+Cells (no taps or macros)  57,213          55,042
+Utilization                54.4%           54.1%
+=========================  ==============  ==============
+
+The worst slack into each end group is given in the following table, in ps.
+The start group of the worst path can differ between the two runs.
+
+==============================  ========  ========
+End group                       cdf18b8   Changed
+==============================  ========  ========
+``u_rc.g_entry``                -375.7    +149.6
+``u_link_tx.g_entry``           -306.8    +285.7
+``u_cpl.in_error``              -334.7    +108.3
+``u_cpl.covered``               -272.9    +47.2
+``u_link_rx.recovering``        -274.9    +61.2
+``u_link_rx.state``             -258.2    +137.5
+``u_lane0.lane_ready``          -216.6    +44.1
+``u_cache.u_insert``            -234.9    +39.5
+``u_decide`` (all)              -233.9    +37.0
+``u_rc.rc_room``                -231.2    +25.6
+``u_cache.u_result``            -201.8    +18.8
+``u_cfg.dropped_count``         -71.1     +114.1
+``u_cache.g_stage``             -36.1     +64.3
+``u_rc.sync_sent_q``            -33.8     +237.6
+==============================  ========  ========
+
+The worst path of the changed RTL stays inside the result queue:
+
+::
+
+   Startpoint: u_cache.u_result.g_choice[0].g_head[0].slot[3]$_SDFFE_PP0P_
+   Endpoint: u_cache.u_result.head_window_hit[0]$_DFF_P_
+                                917.1   data arrival time
+                                 18.8   slack (MET)
+
+6.7 Checks and open items
+-------------------------
+
+Verilator lint with ``-Wall`` is clean, and the bench passed all eleven runs
+through ``signoff run --only design,bench`` after every step, with an ingest
+figure of 100%. The equality form of the errored-range flag rests on the
+argument in 6.4 and on the two crcerror tests. It was not compared cycle by
+cycle against the previous rule. The margin is small (+18.8 ps on the result
+queue, +25.6 ps on ``rc_req_ready`` into ``rc_room``, about +40 ps on the
+decide inputs) and rests on a placement estimate only. Clock tree, routing,
+hold after CTS, scan, the shift mode and formal equivalence were not run. The
+specification still says that the decision is registered into the queues at
+D, while the queues are now written at D+1 from the push register. No port
+timing changed.
