@@ -1,0 +1,121 @@
+# ======================================================================
+#  Makefile                  flow, checks and views of dwm_top
+# ======================================================================
+
+-include mk/model.mk
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+BUILD       ?= build/flow
+UTILIZATION ?= 52
+override NUM_CORES := 8
+
+export FLOW_HOME DESIGN_JSON BUILD NUM_CORES UTILIZATION
+
+OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+SIGNOFF     := signoff
+CONFIG      := signoff/dwm_top.toml
+
+.PHONY: all synth synth-hier floorplan pdn place cts congestion early check image ci clean-flow FORCE
+all: place
+
+# ----------------------------------------------------------------------
+#  Synthesis (ORFS)
+# ----------------------------------------------------------------------
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+               NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(DESIGN_JSON) \
+               "DONT_USE_CELLS=$(DONT_USE)"
+ORFS_RESULTS = $(BUILD)/results/asap7/dwm_top
+RTL          = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# Each stage reruns when the content of its inputs changes. The sum file
+# is rewritten only then, so its date carries the change downstream. Two
+# makes must not share a build folder, or both redo every stage.
+define stage_sum
+$(BUILD)/$(1).sum: $(4) FORCE
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@sum=$$@.$$$$$$$$; { sha256sum $(2); echo '$(3)'; cat $(4) /dev/null; } > $$$$sum; \
+	cmp -s $$$$sum $$@ && rm $$$$sum || mv $$$$sum $$@
+endef
+
+$(eval $(call stage_sum,synth,$(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc,$(DONT_USE)))
+$(eval $(call stage_sum,floorplan,flow/setup.tcl flow/floorplan.tcl constraints/func.sdc,utilization $(UTILIZATION),$(BUILD)/synth.sum))
+$(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum))
+$(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
+$(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl constraints/func.sdc,,$(BUILD)/place.sum))
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	rm -f $(ORFS_RESULTS)/base/1_*
+	$(ORFS) $(ORFS_RESULTS)/base/1_2_yosys.v
+	cp $(ORFS_RESULTS)/base/1_2_yosys.v $@
+
+# Hierarchical synthesis, only for the cell count of each module
+synth-hier: $(BUILD)/synth.sum
+	rm -f $(ORFS_RESULTS)/hier/1_*
+	$(ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 $(ORFS_RESULTS)/hier/1_2_yosys.v
+	cp $(BUILD)/reports/asap7/dwm_top/hier/synth_stat.txt $(BUILD)/reports/synth_hier_stat.txt
+
+# ----------------------------------------------------------------------
+#  Own stages (OpenROAD)
+# ----------------------------------------------------------------------
+
+floorplan: $(BUILD)/floorplan.odb
+pdn:       $(BUILD)/pdn.odb
+place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(BUILD)/synth.v
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sum $(BUILD)/floorplan.odb
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log
+
+$(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/pdn.odb
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+
+# ----------------------------------------------------------------------
+#  Checks
+# ----------------------------------------------------------------------
+
+early: $(BUILD)/place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.odb
+
+check: $(BUILD)/place.odb
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+ci:
+	tests/crc_kat.sh
+	tests/four_state.sh
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check
+
+congestion: $(BUILD)/place.odb
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
+
+# ----------------------------------------------------------------------
+#  Views
+# ----------------------------------------------------------------------
+
+image: $(BUILD)/place.odb
+	klayout -zz -rd def_file=$(BUILD)/place.def -rd png_file=doc/floorplan.png -r scripts/floorplan_image.py
+	@test -s doc/floorplan.png
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

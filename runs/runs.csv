@@ -1,0 +1,10 @@
+run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
+synth-1,210663a,synth,-3247,-153.7,,,,22699,synth-1.rst
+synth-2,210663a,synth,-5457,-219.7,,,,23319,synth-1.rst
+synth-3,210663a,synth,-3310,-126.0,,,,23096,synth-1.rst
+place-1,before 9ac7fa5 (uncommitted),place,-3574.1,-553.3,11.3,0,,24266,place-1.rst
+place-2,210663a,place,-3468.3,-397.4,11.5,377,,24259,place-2.rst
+backs-base,51603da with edits,place,-3563.8,-283.7,11.3,332,,23109,floorplan-backs.rst
+backs-abut,51603da with edits,place,-3594.7,-373.9,11.3,0,,23102,floorplan-backs.rst
+place-3,746f44f,place,-74.4,-24.1,11.3,0,,22811,place-3.rst
+ci-2,1a1666b with an fp_result_queue edit,place,-18.0,-0.063,11.3,,,22770,"make ci in a clean copy (13 min), no record"
