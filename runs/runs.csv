@@ -8,3 +8,5 @@ backs-base,51603da with edits,place,-3563.8,-283.7,11.3,332,,23109,floorplan-bac
 backs-abut,51603da with edits,place,-3594.7,-373.9,11.3,0,,23102,floorplan-backs.rst
 place-3,746f44f,place,-74.4,-24.1,11.3,0,,22811,place-3.rst
 ci-2,1a1666b with an fp_result_queue edit,place,-18.0,-0.063,11.3,,,22770,"make ci in a clean copy (13 min), no record"
+place-4,cdf18b8,place,-375.7,-325.4,12.2,,,,rtl_restructuring.rst
+place-5,1a1666b,place,18.8,0.0,11.4,,,21620,place-5.rst
