@@ -485,6 +485,10 @@ of the two hash units (2,746 um2) and about 1,800 um2 for the rest. The
 outline is recomputed from the cell area of the first synthesis, with the core
 height in whole rows (0.27 um) and the width in steps of 0.432 um, and it is
 fixed at RTL freeze. The die is 1.08 um larger than the core on every side.
+At commit 1a1666b the netlist holds 7,680 um2 of cells, which gives a core of
+290.30 x 145.26 um and a die of 292.46 x 147.42 um (run place-5). The cell
+area is larger than the first estimate because the cache pipeline and the
+queues came out at about four times their estimated size.
 
 7.2 Bands and columns
 ---------------------
@@ -523,7 +527,9 @@ Every macro has its signal pins on its west edge on M4 in R0 orientation, and
 on its east edge when mirrored (MY). Macros are placed in facing pairs, the
 west one MY and the east one R0, across a 20 um channel that leaves 16 um of
 rows between the halos for tap cells and the in-bank compare. The backs of two
-pairs sit one halo pair (4 um) apart. The pairs are listed in the following
+pairs abut, with no halo between them, because a 4 um gap there filled with
+cells that global routing could not reach (332 overflow against none with
+the backs abutting, run floorplan-backs). The pairs are listed in the following
 table.
 
 ==========================  ======================  ==================
