@@ -64,6 +64,16 @@ At 52% of the synthesized area (cells and macros) and 2:1, the core is
 297.22 x 148.77 um (floorplan.tcl computes it from the netlist). The plan
 assumed 284 x 142 um.
 
+5 Window depth
+==============
+
+The RTL of this run had ``WINDOW_DEPTH`` = 8. The same RTL with a depth of
+four was synthesized with the same settings and gave 56,765 cells and
+21,706 um2, against 64,313 cells and 22,699 um2. Both are above the estimate
+of 48,000 placed cells, so the depth was set to four in commit 51603da, the
+value nearest the estimate. The bench passed every run at a depth of four,
+and the workload accepted 100% of the ingest beats.
+
 5 Not checked
 =============
 
