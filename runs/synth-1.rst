@@ -74,7 +74,7 @@ of 48,000 placed cells, so the depth was set to four in commit 51603da, the
 value nearest the estimate. The bench passed every run at a depth of four,
 and the workload accepted 100% of the ingest beats.
 
-5 Not checked
+6 Not checked
 =============
 
 The synthesized netlist was not simulated and not checked by ``signoff
