@@ -38,7 +38,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): the CRC and four-state tests, signoff lock, design, bench and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check; about 20 minutes |
+| `make ci` | the test command (run by `.ci/run`): the CRC and four-state tests, signoff lock, design, bench and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check; about 26 minutes in a clean clone |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow |
 | `make model` | the Murphi models of the link messages and the decide pipeline |
 | `tests/crc_kat.sh` | CRC known answers and the lane's hash against a bytewise reference |
