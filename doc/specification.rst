@@ -455,9 +455,12 @@ drives the test enable (SE) of every gate, so every gated flop shifts. The
 reset synchronizer flops are not on a chain, so the internal resets follow
 ``rst_n`` and ``apb_rst_n`` with two cycles of latency in both modes.
 
-Chain lengths follow from about 5,900 flops. The APB domain holds about 170 of
-them in chain 7, and the other 5,700 or so split into seven chains of about
-820 flops, or 8.2 us per load at 100 MHz.
+Chain lengths follow from the scan flops. Run place-5 holds 8,146 of them.
+The APB domain holds 172 in chain 7, and the other 7,974 split into seven
+chains of 1,139 or 1,140 flops, or 11.4 us per load at 100 MHz.
+tests/scan_shift.sh writes the netlist and the chain order from a placed
+database and shifts a walking and a pseudo-random pattern through every chain
+in Icarus.
 
 
 7 Floorplan
