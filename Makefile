@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts congestion early check image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts congestion early check scan-shift image ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -51,6 +51,7 @@ $(eval $(call stage_sum,floorplan,flow/setup.tcl flow/floorplan.tcl constraints/
 $(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum))
 $(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
 $(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl constraints/func.sdc,,$(BUILD)/place.sum))
+$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl constraints/func.sdc,,$(BUILD)/cts.sum))
 
 synth: $(BUILD)/synth.v
 
@@ -73,6 +74,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(BUILD)/synth.v
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
@@ -86,12 +88,20 @@ $(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/pdn.odb
 $(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
+# Global routing only, on M2 to M7
+.PHONY: route
+$(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/cts.odb
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
 # ----------------------------------------------------------------------
 #  Checks
 # ----------------------------------------------------------------------
 
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.odb
+
+scan-shift: $(BUILD)/place.odb
+	SCAN_WORK=$(BUILD)/scan tests/scan_shift.sh $(BUILD)/place.odb
 
 check: $(BUILD)/place.odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log

@@ -9,11 +9,12 @@ source flow/setup.tcl
 
 set block [ord::get_db_block]
 set reports $build/reports
+set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The platform estimates clock wire at 51 ohm/um; the tree is routed on
+# The platform estimates clock wire at 51 ohm/um. The tree is routed on
 # M5, which has 19.
 set_wire_rc -clock -layer M5
 
@@ -21,60 +22,113 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------
+#  Netlist helpers
+# ----------------------------------------------------------------------
+
+proc is_register {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc location_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Rising-edge clock arrival (ps) at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    foreach clock {clk apb_clk} {
+        if {[dict exists $arrivals $clock $corner]} {
+            return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+        }
+    }
+    return 1e9
+}
+
+# Register latencies (ps) of clk as {pin {corner ps}}, and their means.
+# Macros are left out, as in the port budgets.
+proc register_latencies {} {
+    estimate_parasitics -placement
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set latencies {}
+    set sums {slow 0.0 fast 0.0}
+    dict for {pin corners} [dict get $all clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        foreach corner {slow fast} {
+            set value [expr {[dict get $corners $corner] * 1e12}]
+            dict set latencies $iterm $corner $value
+            dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+        }
+    }
+    set count [dict size $latencies]
+    set means [dict map {corner sum} $sums {expr {$sum / $count}}]
+    return [list $latencies $means]
+}
+
+# ----------------------------------------------------------------------
 #  Macro clock pins off the tree
 # ----------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, clocked well before
 # the flops. Their pins are hung on the register tree after it instead.
-set macro_clocks {}
+set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {clk rclk wclk} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend macro_clocks [list [$inst getName] $pin [[$iterm getNet] getName]]
+        dict lappend macro_pins [list [$inst getName] [[$iterm getNet] getName]] $pin
         $iterm disconnect
     }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+puts "cts: [dict size $macro_pins] macros taken off the tree"
 
 # ----------------------------------------------------------------------
 #  Port registers
 # ----------------------------------------------------------------------
 
-# Registers that face a port, found by walking from each core port to
-# the first register. Their latency is reported against the mean, which
-# the port budgets count from.
-proc is_register {inst} {
-    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
-}
-
+# The first registers from each data port, through any logic. Their
+# latency is checked against the mean that the port budgets count from.
 proc port_registers {} {
     set found {}
     foreach bterm [$::block getBTerms] {
-        if {![regexp {^(lane|link_|rc_|cpl_)} [$bterm getName]]} continue
+        set name [$bterm getName]
+        if {$name in {clk apb_clk scan_en} || [$bterm getNet] eq "NULL"} continue
         set direction [$bterm getIoType]
         set frontier [list [$bterm getNet]]
-        for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set seen {}
+        for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
             set next {}
             foreach net $frontier {
+                if {[dict exists $seen $net]} continue
+                dict set seen $net 1
                 foreach iterm [$net getITerms] {
                     set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock]} continue
                     if {$direction eq "INPUT" && [$iterm isInputSignal]} {
-                        if {[is_register $inst]} {
-                            dict set found [$inst getName] 1
-                        } elseif {![[$inst getMaster] isBlock]} {
-                            foreach output [$inst getITerms] {
-                                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                                    lappend next [$output getNet]
-                                }
-                            }
-                        }
+                        set side isOutputSignal
                     } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
-                        if {[is_register $inst]} {
-                            dict set found [$inst getName] 1
-                        } elseif {[$inst findITerm A] ne "NULL" && [[$inst findITerm A] getNet] ne "NULL"} {
-                            lappend next [[$inst findITerm A] getNet]
+                        set side isInputSignal
+                    } else {
+                        continue
+                    }
+                    if {[is_register $inst]} {
+                        dict set found [$inst getName] $name
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {[$other $side] && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
                         }
                     }
                 }
@@ -82,11 +136,11 @@ proc port_registers {} {
             set frontier $next
         }
     }
-    return [dict keys $found]
+    return $found
 }
 
 set port_registers [port_registers]
-puts "cts: [llength $port_registers] port registers"
+puts "cts: [dict size $port_registers] port registers"
 
 # ----------------------------------------------------------------------
 #  Clock tree
@@ -95,33 +149,191 @@ puts "cts: [llength $port_registers] port registers"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ----------------------------------------------------------------------
+#  Long leaf nets
+# ----------------------------------------------------------------------
+
+# The tree builder stops splitting at 15 sinks a region, and on M5 a net
+# that spans a whole region can take 100 ps of wire at SS (east of bank
+# 3). The far loads of such a net get a buffer of their own, one for
+# each 30 um bin.
+set split 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set start [clock_arrival [$inst getName]/Y slow]
+    if {$start > 1e8} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set worst [expr {max($worst, [clock_arrival $pin slow] - $start)}]
+    }
+    if {$worst < 30.0} continue
+
+    lassign [location_of $inst] x0 y0
+    set bins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [location_of [$iterm getInst]] x y
+        set bin [list [expr {round(($x - $x0) / (30.0 * $dbu))}] [expr {round(($y - $y0) / (30.0 * $dbu))}]]
+        if {$bin ne {0 0}} {
+            dict lappend bins $bin $iterm
+        }
+    }
+    dict for {bin loads} $bins {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [location_of [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clock_split_$split]
+        set branch [odb::dbNet_create $block clock_split_net_$split]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    puts [format "cts: %s had %.1f ps of wire at SS" [$net getName] $worst]
+}
+puts "cts: $split split buffers"
+
+# ----------------------------------------------------------------------
+#  Latency balance
+# ----------------------------------------------------------------------
+
+# The tree builder balances the clock gates as one macro tree, in groups
+# of four up to 168 um apart, so whole gated groups land 20 to 40 ps off
+# the mean at SS, while each group is within a few ps. Each group is
+# moved as one unit at its gate's clock pin, and each ungated leaf at
+# its buffer (or at the split buffer above it): an early unit gets a
+# buffer in front, and a late one is hung one level up the tree. A
+# register that shares its net with tree buffers is a unit of its own,
+# and is only ever delayed, since moving it up loads the trunk.
+proc clock_unit {iterm} {
+    set first [driver_of [$iterm getNet]]
+    if {$first eq ""} {
+        return ""
+    }
+    set cursor $first
+    for {set depth 0} {$depth < 16 && $cursor ne ""} {incr depth} {
+        set inst [$cursor getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst findITerm CLK]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set cursor [driver_of [$input getNet]]
+    }
+    set leaf [$first getInst]
+    if {[string match clock_split_* [$leaf getName]]} {
+        return [$leaf findITerm A]
+    }
+    foreach load [[$first getNet] getITerms] {
+        if {[$load isInputSignal] && ![is_register [$load getInst]]} {
+            return $iterm
+        }
+    }
+    set upper [driver_of [[$leaf findITerm A] getNet]]
+    if {$upper ne "" && [string match clock_split_* [[$upper getInst] getName]]} {
+        set leaf [$upper getInst]
+    }
+    return [$leaf findITerm A]
+}
+
+proc delay_unit {iterm index} {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clock_delay_$index]
+    set delayed [odb::dbNet_create $::block clock_delay_net_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $delayed
+    [$buffer findITerm Y] connect $delayed
+    lassign [location_of [$iterm getInst]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc advance_unit {iterm} {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set parent [[$inst findITerm A] getNet]
+    if {[driver_of $parent] eq ""} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    return 1
+}
+
+# A level of the tree is 20 to 30 ps at SS, so a unit moves up only when
+# it is nearly that late, and once.
+set early_limit 8.0
+set late_limit 18.0
+set delayed 0
+set advanced {}
+for {set round 0} {$round < 6} {incr round} {
+    lassign [register_latencies] latencies means
+    set units {}
+    dict for {iterm corners} $latencies {
+        set unit [clock_unit $iterm]
+        if {$unit eq ""} continue
+        dict lappend units $unit [expr {[dict get $corners slow] - [dict get $means slow]}]
+    }
+    set moved 0
+    dict for {unit offsets} $units {
+        set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        if {$offset < -$early_limit} {
+            delay_unit $unit $delayed
+            incr delayed
+            incr moved
+        } elseif {$offset > $late_limit && ![is_register [$unit getInst]] &&
+                  ![dict exists $advanced $unit] && [advance_unit $unit]} {
+            dict set advanced $unit 1
+            incr moved
+        }
+    }
+    puts [format "cts: balance round %d, SS mean %.1f ps, %d of %d units moved" \
+        $round [dict get $means slow] $moved [dict size $units]]
+    if {$moved == 0} break
+}
+set advanced [dict size $advanced]
+puts "cts: $delayed delay buffers, $advanced units hung higher"
+
 detailed_placement
 
 # ----------------------------------------------------------------------
 #  Macro clock pins on the register tree
 # ----------------------------------------------------------------------
 
-# Each macro is clocked from its own tree at least 40 ps ahead of the
-# mean register arrival at the fast corner. The read cycle gains the
-# same time and the macro input hold (50 ps) is met by skew rather than
-# by hold buffers.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk fast]
-
-# Clock arrival (ps) of a rising edge at a pin, at one corner
-proc clock_arrival {pin corner} {
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set arrivals [::clock_arrival::at_vertex $vertex rise]
-    if {![dict exists $arrivals clk $corner]} {
-        return 1e9
-    }
-    return [expr {[dict get $arrivals clk $corner] * 1e12}]
-}
-
-# Tree buffers below a clock net, with their output net, fast-corner
-# arrival and place. A macro stays on the tree of its own clock net, so
-# a gated macro clock stays gated.
+# Each macro is clocked from its own buffer, 40 to 60 ps ahead of the
+# mean register arrival at FF. The read cycle gains that time and the
+# macro input hold (50 ps) is met by skew rather than by hold buffers.
 proc tree_taps {root} {
     set taps {}
     set frontier [list [$::block findNet $root]]
@@ -130,9 +342,10 @@ proc tree_taps {root} {
         foreach net $frontier {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} continue
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
                 set output [[$inst findITerm Y] getNet]
-                lassign [$inst getLocation] x y
+                if {$output eq "NULL"} continue
+                lassign [location_of $inst] x y
                 lappend taps [list $output [clock_arrival [$inst getName]/Y fast] $x $y]
                 lappend next $output
             }
@@ -142,16 +355,9 @@ proc tree_taps {root} {
     return $taps
 }
 
-# A macro clock pin loads 25 fF, so each macro gets a buffer of its own
-# beside its pins, fed from a tap that leaves room for that buffer.
+lassign [register_latencies] latencies means
+set register_mean [dict get $means fast]
 set buffer_delay 20.0
-set dbu [$block getDbUnitsPerMicron]
-set macro_pins {}
-foreach entry $macro_clocks {
-    lassign $entry name pin root
-    dict lappend macro_pins [list $name $root] $pin
-}
-
 set index 0
 dict for {key pins} $macro_pins {
     lassign $key name root
@@ -164,9 +370,9 @@ dict for {key pins} $macro_pins {
     foreach tap [tree_taps $root] {
         lassign $tap net arrival tap_x tap_y
         set lead [expr {$register_mean - $arrival - $buffer_delay}]
-        if {$lead < 40.0} continue
-        # Each ps of lead beyond 40 counts like 1 um of distance.
-        set cost [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) + ($lead - 40.0)}]
+        if {$lead < 45.0} continue
+        # Each ps of lead beyond 45 counts like 1 um of distance.
+        set cost [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) + ($lead - 45.0)}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
@@ -189,37 +395,34 @@ dict for {key pins} $macro_pins {
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
 
 # The buffer and its wire add more than the estimate where the tap is
-# far off, so a buffer that is still late moves up the tree one level
-# at a time. Its output is read a few um from the macro pins.
+# far off, so a macro that is still late moves up the tree one level.
 proc upstream {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match clkbuf* [$inst getName]]} {
-            return [[$inst findITerm A] getNet]
-        }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return ""
     }
-    return ""
+    return [[[$driver getInst] findITerm A] getNet]
 }
 
-set index 0
-dict for {key pins} $macro_pins {
-    set input [[$block findInst macro_clock_buffer_$index] findITerm A]
-    for {set step 0} {$step < 6} {incr step} {
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        sta::worst_slack_cmd min
-        set arrival [clock_arrival macro_clock_buffer_$index/Y fast]
+for {set pass 0} {$pass < 4} {incr pass} {
+    lassign [register_latencies] latencies means
+    set register_mean [dict get $means fast]
+    set late 0
+    set index 0
+    dict for {key pins} $macro_pins {
+        set input [[$block findInst macro_clock_buffer_$index] findITerm A]
+        set lead [expr {$register_mean - [clock_arrival macro_clock_buffer_$index/Y fast]}]
         set parent [upstream [$input getNet]]
-        if {$register_mean - $arrival >= 40.0 || $parent eq ""} break
-        $input disconnect
-        $input connect $parent
+        if {$lead < 40.0 && $parent ne "" && [driver_of $parent] ne ""} {
+            $input disconnect
+            $input connect $parent
+            incr late
+        }
+        incr index
     }
-    puts [format "cts: %s clock at %.1f ps at FF, %.1f ps ahead of the register mean" \
-        [lindex $key 0] $arrival [expr {$register_mean - $arrival}]]
-    incr index
+    if {$late == 0} break
 }
 
 # ----------------------------------------------------------------------
@@ -238,9 +441,8 @@ estimate_parasitics -placement
 #  Repair
 # ----------------------------------------------------------------------
 
-repair_clock_nets
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 
@@ -250,21 +452,56 @@ write_db $build/cts.odb
 #  Reports
 # ----------------------------------------------------------------------
 
-report_clock_skew
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+lassign [register_latencies] latencies means
+
+set summary {}
 
 foreach corner {slow fast} {
-    set mean [mean_clock_arrival clk $corner]
+    set values {}
+    dict for {iterm corners} $latencies {
+        lappend values [dict get $corners $corner]
+    }
+    set values [lsort -real $values]
+    lappend summary [format "%-5s latency    mean %6.1f ps, min %6.1f, max %6.1f" \
+        $corner [dict get $means $corner] [lindex $values 0] [lindex $values end]]
+}
+
+foreach corner {slow fast} {
     set worst 0.0
-    foreach name $port_registers {
-        set arrival [clock_arrival $name/CLK $corner]
-        if {$arrival < 1e8} {
-            set worst [expr {max($worst, abs($arrival - $mean))}]
+    set worst_name ""
+    dict for {name port} $port_registers {
+        set iterm [[$block findInst $name] findITerm CLK]
+        if {![dict exists $latencies $iterm]} continue
+        set offset [expr {[dict get $latencies $iterm $corner] - [dict get $means $corner]}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_name "$name ($port)"
         }
     }
-    puts [format "cts: %s mean register latency %.1f ps, port registers within %.1f ps of it" $corner $mean $worst]
+    lappend summary [format "%-5s port registers %+6.1f ps from the mean at %s" $corner $worst $worst_name]
 }
-report_checks -path_delay max -group_path_count 1 -digits 1 > $reports/cts_paths.rpt
+
+set index 0
+dict for {key pins} $macro_pins {
+    set lead [expr {[dict get $means fast] - [clock_arrival macro_clock_buffer_$index/Y fast]}]
+    lappend summary [format "macro lead at FF %5.1f ps  %s" $lead [lindex $key 0]]
+    incr index
+}
+
+foreach corner {slow fast} {
+    foreach {check side} {setup -max hold -min} {
+        lappend summary [format "%-5s %-5s WNS %7.1f ps, TNS %9.1f ps" $corner $check \
+            [sta::worst_slack -corner $corner $side] [sta::total_negative_slack -corner $corner $side]]
+    }
+}
+set file [open $reports/cts_summary.rpt w]
+puts $file [join $summary \n]
+close $file
+puts [join $summary \n]
+
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_checks -path_delay max -group_path_count 1 -digits 1 -corner slow > $reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 1 -digits 1 -corner fast > $reports/cts_hold_paths.rpt
-report_tns
-report_wns
-report_worst_slack -min
+report_cts -out_file $reports/cts_tree.rpt

@@ -10,3 +10,7 @@ place-3,746f44f,place,-74.4,-24.1,11.3,0,,22811,place-3.rst
 ci-2,1a1666b with an fp_result_queue edit,place,-18.0,-0.063,11.3,,,22770,"make ci in a clean copy (13 min), no record"
 place-4,cdf18b8,place,-375.7,-325.4,12.2,,,,rtl_restructuring.rst
 place-5,1a1666b,place,18.8,0.0,11.4,,,21620,place-5.rst
+cts-0,c955035,cts,13.6,0,-48.0,,,23724,cts-1.rst
+cts-1a,c955035 with an earlier cts.tcl edit,cts,12.7,0,15.0,,,23825,cts-1.rst
+cts-1,c955035 with the cts.tcl edit,cts,7.0,0,5.1,,,23738,cts-1.rst
+route-1,c955035 with the cts.tcl and route.tcl edits,route,-285.7,-31.5,-122.8,51,,23738,route-1.rst
