@@ -13,22 +13,22 @@ The targets of the requirements are listed against the measured figures below. P
 | target | required | measured | run and commit |
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, slack >= 0 | +18.8 ps WNS, 0 TNS at placement | place-5, 1a1666b |
-| hold at FF | slack >= 0 | not measured: no clock tree yet | none |
+| hold at FF | slack >= 0 | +4.4 ps after the clock tree (placement estimate); -136.0 ps after global route, before any repair | cts-1 and route-1, c955035 |
 | uncertainty | 30 ps setup, 8 ps hold | in constraints/func.sdc and shift.sdc; `signoff --early` sdc passes | place-5, 1a1666b |
 | APB clock | 100 MHz, asynchronous | 10 ns; crossings bounded by set_max_delay | place-5, 1a1666b |
 | port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; `signoff --early` sdc passes | place-5, 1a1666b |
 | outline | about 2:1, 52% at start | die 292.46 x 147.42 um, 52% at start, 54.1% placed | place-5, 1a1666b |
 | size | about 48,000 placed cells, 18 macros | 55,042 placed cells (54,859 synthesized), 18 macros | place-5, 1a1666b |
 | south pin order | lane 0, lane 1, link out, link in, rc, completions | floorplan check passes | place-5, 1a1666b |
-| routing layers | M1 to M7 | settings and pins on M1 to M7; not routed yet | place-5, 1a1666b |
+| routing layers | M1 to M7 | global route on M2 to M7, overflow 51; no detailed route | route-1, c955035 |
 | SLVT share | at most 25% of cells | 0% | place-5, 1a1666b |
 | static IR drop | at most 2% per rail | not measured | none |
-| scan | full scan, 8 chains | 8 chains, 8,146 scan flops; no shift simulation yet | place-5, 1a1666b |
+| scan | full scan, 8 chains | 8 chains, 8,146 scan flops; `tests/scan_shift.sh`: 16 passed, 0 failed | place-5, 1a1666b |
 | sustained ingest at 60% hits | at least 99% (bench_ingest_pct) | 100% | signoff bench, 1a1666b |
 | coverage | 90% of lines and branches | passes | signoff coverage, 1a1666b |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff mutants, 1a1666b |
 
-The design is not signed off. Closed so far: the specification and its review, the Murphi models (`make model`), the RTL at full size with the decide loop at F+4, the bench with its reference model (lock, design, bench, coverage and mutants pass), the constraints of both modes, and a placed floorplan that meets setup at SS with ideal clocks. Open: the clock tree (flow/cts.tcl has run only on a stand-in and is not ready), routing, GDS, hold at FF, IR drop, DRC, LVS, the scan shift simulation and a whole `signoff run`; signoff/pending lists each check with its reason. One mutant survives (the retirement barrier of window entry 1 in fp_insert); no test reaches it yet. The runs that restructured the decide loop and the cache read cycle are recorded in runs/rtl_restructuring.rst.
+The design is not signed off. Closed so far: the specification and its review, the Murphi models (`make model`), the RTL at full size with the decide loop at F+4, the bench with its reference model (lock, design, bench, coverage and mutants pass), the constraints of both modes, and a placed floorplan that meets setup at SS with ideal clocks. A first clock tree meets setup and hold at both corners on the placement estimate (cts-1), and a first global route gives -285.7 ps of setup at SS and -136.0 ps of hold at FF before any repair (route-1). Open: repair after global routing, detailed routing, GDS, IR drop, DRC, LVS and a whole `signoff run`; signoff/pending lists each check with its reason. One mutant survives (the retirement barrier of window entry 1 in fp_insert); no test reaches it yet. The runs that restructured the decide loop and the cache read cycle are recorded in runs/rtl_restructuring.rst.
 
 ## Tools
 
@@ -40,6 +40,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `make ci` | the test command (run by `.ci/run`): the CRC and four-state tests, signoff lock, design, bench and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check; about 26 minutes in a clean clone |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow |
+| `make cts`, `make route` | clock tree, and global routing with no repair yet |
+| `make scan-shift` | the chain flush of `tests/scan_shift.sh` on the placed database |
 | `make model` | the Murphi models of the link messages and the decide pipeline |
 | `tests/crc_kat.sh` | CRC known answers and the lane's hash against a bytewise reference |
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
