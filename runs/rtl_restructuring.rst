@@ -147,13 +147,13 @@ the frame counters (+157 ps). Hold, scan and formal equivalence were not run.
 6.1 Run
 -------
 
-Commit cdf18b8 was placed with ``make place`` (``build/lead/flow/place.odb``)
+Commit cdf18b8 was placed with ``make place`` (run place-4, in a build folder of its own)
 and timed with the placement parasitics estimate at SS in func mode, with
 ideal clocks, 5% OCV, 30 ps uncertainty and scan flops in place. It ended at
 a setup WNS of -375.7 ps, a TNS of -325.4 ns and 1,719 failing endpoints.
 Most of them were wire-dominated paths between the decide stage in the
 center column and the queues at the south edge. The changes below were each
-placed again with ``make place`` at 8 threads in ``build/rtl-timing2``, and
+placed again with ``make place`` at 8 threads in a build folder of its own, and
 the failing paths were binned by start and end register group.
 
 6.2 Decision pushes
@@ -224,7 +224,7 @@ kept.
 -----------
 
 The placed figures of commit cdf18b8 and of the changed RTL
-(``build/rtl-timing2/flow3/place.odb``) are given in the following table.
+(the same database as run place-5) are given in the following table.
 
 =========================  ==============  ==============
 Figure                     cdf18b8         Changed
