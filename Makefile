@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts congestion early check scan-shift image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts route droute final congestion early check scan-shift image ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -50,8 +50,10 @@ $(eval $(call stage_sum,synth,$(DESIGN_JSON) $(RTL) flow/config.mk constraints/f
 $(eval $(call stage_sum,floorplan,flow/setup.tcl flow/floorplan.tcl constraints/func.sdc,utilization $(UTILIZATION),$(BUILD)/synth.sum))
 $(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum))
 $(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
-$(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl constraints/func.sdc,,$(BUILD)/place.sum))
+$(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl flow/scan_order.tcl constraints/func.sdc,,$(BUILD)/place.sum))
 $(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl constraints/func.sdc,,$(BUILD)/cts.sum))
+$(eval $(call stage_sum,droute,flow/setup.tcl flow/droute.tcl,,$(BUILD)/route.sum))
+$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/droute.sum))
 
 synth: $(BUILD)/synth.v
 
@@ -75,6 +77,8 @@ pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
+droute:    $(BUILD)/droute.odb
+final:     $(BUILD)/final.odb
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(BUILD)/synth.v
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
@@ -88,10 +92,14 @@ $(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/pdn.odb
 $(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
-# Global routing only, on M2 to M7
-.PHONY: route
 $(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/cts.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+$(BUILD)/droute.odb: $(BUILD)/droute.sum $(BUILD)/route.odb
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/droute.log
+
+$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/droute.odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # ----------------------------------------------------------------------
 #  Checks

@@ -146,9 +146,17 @@ puts "cts: [dict size $port_registers] port registers"
 #  Clock tree
 # ----------------------------------------------------------------------
 
+# Leaf clusters of 50 um (the builder's choice) routed up to 100 ps
+# slower than the estimate, so clusters are kept to 30 um, and the
+# gates, which the builder treats as macros, to 80 um.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable
+    -sink_clustering_enable \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 30 \
+    -macro_clustering_size 4 \
+    -macro_clustering_max_diameter 80 \
+    -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -424,6 +432,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     if {$late == 0} break
 }
+
+# ----------------------------------------------------------------------
+#  Scan order
+# ----------------------------------------------------------------------
+
+source flow/scan_order.tcl
+scan_restitch 8
 
 # ----------------------------------------------------------------------
 #  Constraints after the tree

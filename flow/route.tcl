@@ -1,5 +1,5 @@
 # ======================================================================
-#  route.tcl                 global routing and its timing
+#  route.tcl                 global routing and repair on its parasitics
 # ======================================================================
 
 set build $::env(BUILD)
@@ -29,41 +29,72 @@ foreach net [$block getNets] {
 
 global_route -congestion_iterations 20 -allow_congestion -verbose \
     -congestion_report_file $reports/route_congestion.rpt
-write_guides $build/route.guide
 
 # ----------------------------------------------------------------------
-#  Timing on global-route parasitics
+#  Constraints after the tree
 # ----------------------------------------------------------------------
 
-estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 
+proc timing_line {label} {
+    set line [format "%-14s setup SS %7.1f ps (TNS %9.1f), hold FF %7.1f ps (TNS %9.1f)" $label \
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+        [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+    puts "route: $line"
+    lappend ::summary $line
+}
+set summary {}
+timing_line "global route"
+
+# ----------------------------------------------------------------------
+#  Repair on global-route parasitics
+# ----------------------------------------------------------------------
+
+# The scan enable stays free, so that repair sees the shift paths, and
+# each repair is followed by legalization and an incremental route.
+unset_case_analysis [get_ports scan_en]
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/route_congestion_design.rpt
+estimate_parasitics -global_routing
+timing_line "repair design"
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/route_congestion_setup.rpt
+estimate_parasitics -global_routing
+timing_line "repair setup"
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/route_congestion_hold.rpt
+estimate_parasitics -global_routing
+timing_line "repair hold"
+
+check_placement -verbose
+write_guides $build/route.guide
 write_db $build/route.odb
 
 # ----------------------------------------------------------------------
 #  Reports
 # ----------------------------------------------------------------------
 
-set summary [open $reports/route_summary.rpt w]
-foreach corner {slow fast} {
-    foreach {check side} {setup -max hold -min} {
-        set line [format "%-5s %-5s WNS %7.1f ps, TNS %9.1f ps" $corner $check \
-            [sta::worst_slack -corner $corner $side] [sta::total_negative_slack -corner $corner $side]]
-        puts $line
-        puts $summary $line
-    }
-}
-
-# Shift paths with the scan enable free, for hold at FF
-unset_case_analysis [get_ports scan_en]
-set line [format "fast  hold  WNS %7.1f ps, TNS %9.1f ps (scan enable free)" \
-    [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
-puts $line
-puts $summary $line
-close $summary
 set_case_analysis 0 [get_ports scan_en]
+timing_line "functional"
+
+set file [open $reports/route_summary.rpt w]
+puts $file [join $summary \n]
+close $file
 
 report_clock_skew -digits 1 > $reports/route_skew.rpt
 report_checks -path_delay max -group_path_count 1 -digits 1 -corner slow > $reports/route_paths.rpt
