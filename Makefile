@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts route droute final congestion early check scan-shift image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute route droute final congestion early check scan-shift image ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -51,7 +51,8 @@ $(eval $(call stage_sum,floorplan,flow/setup.tcl flow/floorplan.tcl constraints/
 $(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum))
 $(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
 $(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl flow/scan_order.tcl constraints/func.sdc,,$(BUILD)/place.sum))
-$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl constraints/func.sdc,,$(BUILD)/cts.sum))
+$(eval $(call stage_sum,groute,flow/setup.tcl flow/groute.tcl,,$(BUILD)/cts.sum))
+$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
 $(eval $(call stage_sum,droute,flow/setup.tcl flow/droute.tcl,,$(BUILD)/route.sum))
 $(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/droute.sum))
 
@@ -76,6 +77,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
+groute:    $(BUILD)/groute.odb
 route:     $(BUILD)/route.odb
 droute:    $(BUILD)/droute.odb
 final:     $(BUILD)/final.odb
@@ -92,7 +94,10 @@ $(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/pdn.odb
 $(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
-$(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/cts.odb
+$(BUILD)/groute.odb: $(BUILD)/groute.sum $(BUILD)/cts.odb
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
+
+$(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/groute.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
 $(BUILD)/droute.odb: $(BUILD)/droute.sum $(BUILD)/route.odb
@@ -137,3 +142,5 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include mk/views.mk

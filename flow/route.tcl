@@ -1,34 +1,17 @@
 # ======================================================================
-#  route.tcl                 global routing and repair on its parasitics
+#  route.tcl                 repair on global-route parasitics
 # ======================================================================
 
 set build $::env(BUILD)
-set input $build/cts.odb
+set input $build/groute.odb
 set corners {slow fast}
 source flow/setup.tcl
 
 set block [ord::get_db_block]
 set reports $build/reports
 
-# ----------------------------------------------------------------------
-#  Global routing
-# ----------------------------------------------------------------------
-
-# M8 and M9 belong to the SoC.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-
-# The router drops a non-default rule where it is congested and then
-# starts its overflow iterations again, once for each net. Taking the
-# rules off the tree's root nets up front keeps it to one pass.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-
-global_route -congestion_iterations 20 -allow_congestion -verbose \
-    -congestion_report_file $reports/route_congestion.rpt
 
 # ----------------------------------------------------------------------
 #  Constraints after the tree
@@ -57,24 +40,24 @@ timing_line "global route"
 # each repair is followed by legalization and an incremental route.
 unset_case_analysis [get_ports scan_en]
 
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
 timing_line "repair design"
 
-global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/route_congestion_setup.rpt
 estimate_parasitics -global_routing
 timing_line "repair setup"
 
-global_route -start_incremental
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/route_congestion_hold.rpt

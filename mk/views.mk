@@ -1,0 +1,56 @@
+# ======================================================================
+#  views.mk                  GDS stream and hand-off views
+# ======================================================================
+
+# OPENROAD and FLOW_HOME come from the main Makefile, which includes
+# this file at its end. The recipes rely on its pipefail shell flag.
+BUILD       ?= build/flow
+VIEWS       := $(BUILD)/views
+VIEW_FILES  := $(addprefix $(VIEWS)/dwm_top,.v _pg.v .lef .sdc .spef)
+VIEW_LIBS   := $(VIEWS)/dwm_top_slow.lib $(VIEWS)/dwm_top_fast.lib
+VIEW_INPUTS := $(BUILD)/final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc
+
+.PHONY: gds views
+
+# ----------------------------------------------------------------------
+#  GDS stream
+# ----------------------------------------------------------------------
+
+gds: $(BUILD)/final.gds
+
+# final.tcl writes the DEF beside the database.
+$(BUILD)/final.def: $(BUILD)/final.odb
+	test -s $@
+
+# The stream is written under a second name and moved only once every
+# check of the script has passed.
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
+	@mkdir -p $(BUILD)/logs
+	rm -f $@ $(@:.gds=.part.gds)
+	klayout -zz -rd in_def=$< -rd out_file=$(@:.gds=.part.gds) \
+	    -r scripts/stream_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
+	test -s $(@:.gds=.part.gds)
+	mv $(@:.gds=.part.gds) $@
+
+# ----------------------------------------------------------------------
+#  Hand-off views
+# ----------------------------------------------------------------------
+
+views: $(VIEW_FILES) $(VIEW_LIBS)
+
+# A failed run removes what it wrote, so the next make starts again.
+$(VIEW_FILES) &: $(VIEW_INPUTS)
+	@mkdir -p $(BUILD)/logs
+	rm -f $(VIEW_FILES)
+	{ $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log; } || { rm -f $(VIEW_FILES); exit 1; }
+	for file in $(VIEW_FILES); do \
+	    test -s $$file || { echo "$$file missing or empty"; rm -f $(VIEW_FILES); exit 1; }; \
+	done
+	grep -q '^\*D_NET' $(VIEWS)/dwm_top.spef || { echo "no extracted nets in dwm_top.spef"; rm -f $(VIEW_FILES); exit 1; }
+
+# One session for each corner, after the SPEF
+$(VIEWS)/dwm_top_%.lib: $(VIEWS)/dwm_top.spef $(VIEW_INPUTS)
+	rm -f $@
+	{ VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; } || { rm -f $@; exit 1; }
+	test -s $@
+	grep -q 'cell *( *"\?dwm_top"\? *)' $@ || { echo "no dwm_top cell in $@"; rm -f $@; exit 1; }
