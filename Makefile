@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts groute route droute final congestion early check scan-shift image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute route droute final signoff congestion early check scan-shift image ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -50,9 +50,9 @@ $(eval $(call stage_sum,synth,$(DESIGN_JSON) $(RTL) flow/config.mk constraints/f
 $(eval $(call stage_sum,floorplan,flow/setup.tcl flow/floorplan.tcl constraints/func.sdc,utilization $(UTILIZATION),$(BUILD)/synth.sum))
 $(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum))
 $(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
-$(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl flow/scan_order.tcl constraints/func.sdc,,$(BUILD)/place.sum))
+$(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl constraints/func.sdc,,$(BUILD)/place.sum))
 $(eval $(call stage_sum,groute,flow/setup.tcl flow/groute.tcl,,$(BUILD)/cts.sum))
-$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
+$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
 $(eval $(call stage_sum,droute,flow/setup.tcl flow/droute.tcl,,$(BUILD)/route.sum))
 $(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/droute.sum))
 
@@ -131,6 +131,21 @@ congestion: $(BUILD)/place.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
 
 # ----------------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------------
+
+# Every stage to GDS and the views, then the sign-off command and the
+# project's own scripts. Each part runs even when an earlier one fails,
+# and the target fails if any of them did.
+signoff: $(BUILD)/final.odb gds views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) -j 8 --record --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	SCAN_WORK=$(BUILD)/scan tests/scan_shift.sh $(BUILD)/final.odb 2>&1 | tee $(BUILD)/logs/scan_shift.log || status=1; \
+	tests/four_state.sh 2>&1 | tee $(BUILD)/logs/four_state.log || status=1; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(BUILD) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------
 #  Views
 # ----------------------------------------------------------------------
 
@@ -144,3 +159,4 @@ clean-flow:
 FORCE:
 
 include mk/views.mk
+include mk/checks.mk

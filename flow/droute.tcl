@@ -17,10 +17,10 @@ if {![grt::have_routes]} {
     error "droute: $input holds no global route"
 }
 
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # A fixed seed keeps runs at one thread count repeatable.
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 64 \
     -or_seed 42 \
     -output_drc $reports/droute_drc.rpt \

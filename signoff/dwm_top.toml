@@ -6,10 +6,14 @@ include  = "signoff/dwm_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The build folder of the flow; a run on another folder gives -D build=...
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------
 #  Modes

@@ -1,0 +1,291 @@
+# ======================================================================
+#  clock_balance.tcl         clock latency balance and macro clock lead
+# ======================================================================
+
+# ----------------------------------------------------------------------
+#  Parasitics
+# ----------------------------------------------------------------------
+
+# The balance runs after the tree on the placement estimate, and again
+# after global routing on the router's parasitics. There each round's
+# edits are legalized and routed incrementally before they are timed,
+# so the caller opens an incremental route first.
+set clock_parasitics placement
+
+proc refresh_parasitics {} {
+    if {$::clock_parasitics eq "placement"} {
+        estimate_parasitics -placement
+        return
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
+# ----------------------------------------------------------------------
+#  Netlist helpers
+# ----------------------------------------------------------------------
+
+proc is_register {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc location_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Rising-edge clock arrival (ps) at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    foreach clock {clk apb_clk} {
+        if {[dict exists $arrivals $clock $corner]} {
+            return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+        }
+    }
+    return 1e9
+}
+
+# Register latencies (ps) of clk as {pin {corner ps}}, and their means.
+# Macros are left out, as in the port budgets.
+proc register_latencies {} {
+    refresh_parasitics
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set latencies {}
+    set sums {slow 0.0 fast 0.0}
+    dict for {pin corners} [dict get $all clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        foreach corner {slow fast} {
+            set value [expr {[dict get $corners $corner] * 1e12}]
+            dict set latencies $iterm $corner $value
+            dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+        }
+    }
+    set count [dict size $latencies]
+    set means [dict map {corner sum} $sums {expr {$sum / $count}}]
+    return [list $latencies $means]
+}
+
+# ----------------------------------------------------------------------
+#  Long clock nets
+# ----------------------------------------------------------------------
+
+# The tree builder stops splitting at 15 sinks a region, and on M5 a net
+# that spans a whole region can take 100 ps of wire at SS (east of bank
+# 3). The far loads of such a net get a buffer of their own, one for
+# each 30 um bin.
+proc split_long_clock_nets {limit tag} {
+    refresh_parasitics
+    set block $::block
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|delaybuf|clock_split|clock_delay)} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set start [clock_arrival [$inst getName]/Y slow]
+        if {$start > 1e8} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set worst [expr {max($worst, [clock_arrival $pin slow] - $start)}]
+        }
+        if {$worst < $limit} continue
+
+        lassign [location_of $inst] x0 y0
+        set bins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match macro_clock_buffer_* [[$iterm getInst] getName]]} continue
+            lassign [location_of [$iterm getInst]] x y
+            set bin [list [expr {round(($x - $x0) / (30.0 * $dbu))}] [expr {round(($y - $y0) / (30.0 * $dbu))}]]
+            if {$bin ne {0 0}} {
+                dict lappend bins $bin $iterm
+            }
+        }
+        dict for {bin loads} $bins {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $loads {
+                lassign [location_of [$iterm getInst]] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clock_split_${tag}_$split]
+            set branch [odb::dbNet_create $block clock_split_net_${tag}_$split]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+            $buffer setPlacementStatus PLACED
+            incr split
+        }
+        puts [format "clock: %s had %.1f ps of wire at SS" [$net getName] $worst]
+    }
+    puts "clock: $split split buffers"
+}
+
+# ----------------------------------------------------------------------
+#  Latency balance
+# ----------------------------------------------------------------------
+
+# The tree builder balances the clock gates as one macro tree, in groups
+# of four up to 168 um apart, so whole gated groups land 20 to 40 ps off
+# the mean at SS, while each group is within a few ps. Each group is
+# moved as one unit at its gate's clock pin, and each ungated leaf at
+# its buffer (or at the split buffer above it): an early unit gets a
+# buffer in front, and a late one is hung one level up the tree. A
+# register that shares its net with tree buffers is a unit of its own,
+# and is only ever delayed, since moving it up loads the trunk.
+proc clock_unit {iterm} {
+    set first [driver_of [$iterm getNet]]
+    if {$first eq ""} {
+        return ""
+    }
+    set cursor $first
+    for {set depth 0} {$depth < 16 && $cursor ne ""} {incr depth} {
+        set inst [$cursor getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst findITerm CLK]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set cursor [driver_of [$input getNet]]
+    }
+    set leaf [$first getInst]
+    if {[string match clock_split_* [$leaf getName]]} {
+        return [$leaf findITerm A]
+    }
+    foreach load [[$first getNet] getITerms] {
+        if {[$load isInputSignal] && ![is_register [$load getInst]]} {
+            return $iterm
+        }
+    }
+    set upper [driver_of [[$leaf findITerm A] getNet]]
+    if {$upper ne "" && [string match clock_split_* [[$upper getInst] getName]]} {
+        set leaf [$upper getInst]
+    }
+    return [$leaf findITerm A]
+}
+
+proc delay_unit {iterm name} {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set delayed [odb::dbNet_create $::block ${name}_net]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $delayed
+    [$buffer findITerm Y] connect $delayed
+    lassign [location_of [$iterm getInst]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc advance_unit {iterm} {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set parent [[$inst findITerm A] getNet]
+    if {[driver_of $parent] eq ""} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    return 1
+}
+
+# A level of the tree is 20 to 30 ps at SS, so a unit moves up only when
+# it is nearly that late, and once.
+proc balance_clock {tag rounds early_limit late_limit} {
+    set delayed 0
+    set advanced {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        lassign [register_latencies] latencies means
+        set units {}
+        dict for {iterm corners} $latencies {
+            set unit [clock_unit $iterm]
+            if {$unit eq ""} continue
+            dict lappend units $unit [expr {[dict get $corners slow] - [dict get $means slow]}]
+        }
+        set moved 0
+        dict for {unit offsets} $units {
+            set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+            if {$offset < -$early_limit} {
+                delay_unit $unit clock_delay_${tag}_$delayed
+                incr delayed
+                incr moved
+            } elseif {$offset > $late_limit && ![is_register [$unit getInst]] &&
+                      ![dict exists $advanced $unit] && [advance_unit $unit]} {
+                dict set advanced $unit 1
+                incr moved
+            }
+        }
+        puts [format "clock: balance round %d, SS mean %.1f ps, %d of %d units moved" \
+            $round [dict get $means slow] $moved [dict size $units]]
+        if {$moved == 0} break
+    }
+    puts "clock: $delayed delay buffers, [dict size $advanced] units hung higher"
+}
+
+# ----------------------------------------------------------------------
+#  Macro clock lead
+# ----------------------------------------------------------------------
+
+# The buffer and its wire add more than the estimate where the tap is
+# far off, so a macro that is still late moves up the tree one level.
+proc upstream {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc advance_late_macros {minimum_lead} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        lassign [register_latencies] latencies means
+        set register_mean [dict get $means fast]
+        set late 0
+        foreach inst [$::block getInsts] {
+            set name [$inst getName]
+            if {![string match macro_clock_buffer_* $name]} continue
+            set input [$inst findITerm A]
+            set lead [expr {$register_mean - [clock_arrival $name/Y fast]}]
+            set parent [upstream [$input getNet]]
+            if {$lead < $minimum_lead && $parent ne "" && [driver_of $parent] ne ""} {
+                $input disconnect
+                $input connect $parent
+                incr late
+            }
+        }
+        puts "clock: macro lead pass $pass, $late macros moved up"
+        if {$late == 0} break
+    }
+}
