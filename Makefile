@@ -160,3 +160,4 @@ FORCE:
 
 include mk/views.mk
 include mk/checks.mk
+include mk/image.mk

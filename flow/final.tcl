@@ -57,6 +57,13 @@ foreach corner $corners {
             [sta::worst_slack -corner $corner $side] [sta::total_negative_slack -corner $corner $side]]
     }
 }
+# Macro inputs at FF, where the macro clock lead must cover the hold
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"]
+set macro_paths [find_timing_paths -path_delay min -corner fast -to $macro_inputs]
+lappend summary [format "fast  hold  WNS %7.1f ps at the macro inputs" \
+    [get_property [lindex $macro_paths 0] slack]]
+report_checks -path_delay min -corner fast -to $macro_inputs -digits 1 > $reports/final_macro_hold.rpt
+
 set file [open $reports/final_summary.rpt w]
 puts $file [join $summary \n]
 close $file
