@@ -1644,6 +1644,8 @@ module dwm_tb;
     data_block burst [$];
     data_block fills [$];
     data_block held;
+    data_block leading;
+    data_block trailing;
     bit        paired;
 
     // Credit and frame queue stalls: misses only, few credits
@@ -1749,6 +1751,52 @@ module dwm_tb;
           queue_segment(k % 2, burst[k], 0);
       drain(6000);
     end
+
+    // Window entry 1 written while a repeat of it is held. Two bank 3 misses
+    // take entries 0 and 1, and entry 1 is read only after entry 0 retires,
+    // which admits the repeat as the third lookup in flight. The two lookups
+    // ahead of it then decide alone, well before it, and entry 1 must stay in
+    // the window for the repeat. Three misses first put the repeat at index 7
+    // after the reset, where the two before it differ from it in one low bit.
+    // The second round moves index 5 one cycle later, so that it decides at
+    // an odd and at an even distance from the write of entry 1.
+    for (int round = 0; round < 2; round++) begin
+      partner_grant = 0;
+      core_reset_pulse(4);
+      wait_up(3000);
+      partner_hold_credits = 1;
+      for (int k = 0; k < 3; k++)
+        queue_segment(k % 2, make_block(1, place(k, 50, 110 + k)), 0);
+      cycles(60);
+      partner_send_credit(3 * 17);
+      cycles(60);
+      leading  = make_block(1, place(3, 60, 120));
+      trailing = make_block(1, place(3, 61, 121));
+      queue_segment(0, leading, 0);
+      queue_segment(1, trailing, 0);
+      queue_segment(0, make_block(1, place(0, 62, 122)), 0);
+      queue_segment(1, make_block(1, place(1, 63, 123)), 0);
+      queue_segment(0, trailing, 0);
+      cycles(120);
+      if (next_rc_index != 3 || model.pending.size() != 5 || model.pending[4].block != trailing)
+        fail("entry 1 setup not reached: three decisions and five held segments, the repeat last");
+      partner_send_credit(2 * 17);
+      cycles(40 + round);
+      for (int k = 0; k < 2; k++) begin
+        partner_send_credit(17);
+        cycles(40);
+      end
+      if (next_rc_index != 7)
+        fail($sformatf("entry 1: %0d decisions before the credit of the repeat, expected 7", next_rc_index));
+      partner_send_credit(1);
+      cycles(40);
+      if (next_rc_index != 8 || model.decided[7].kind != KIND_REF)
+        fail("entry 1: the repeat did not decide as a reference on its one credit");
+      partner_hold_credits = 0;
+      partner_send_credit(200);
+      drain(6000);
+    end
+
     partner_grant = 2048;
     core_reset_pulse(4);
     wait_up(3000);
