@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts groute route droute final signoff congestion early check scan-shift image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute route droute closure final signoff congestion early check scan-shift image ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -52,9 +52,11 @@ $(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum)
 $(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
 $(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl constraints/func.sdc,,$(BUILD)/place.sum))
 $(eval $(call stage_sum,groute,flow/setup.tcl flow/groute.tcl,,$(BUILD)/cts.sum))
-$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
+$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
 $(eval $(call stage_sum,droute,flow/setup.tcl flow/droute.tcl,,$(BUILD)/route.sum))
-$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/droute.sum))
+$(eval $(call stage_sum,extract,flow/setup.tcl flow/extract.tcl,,$(BUILD)/droute.sum))
+$(eval $(call stage_sum,closure,flow/setup.tcl flow/closure.tcl flow/clock_balance.tcl constraints/func.sdc constraints/shift.sdc,,$(BUILD)/extract.sum))
+$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/closure.sum))
 
 synth: $(BUILD)/synth.v
 
@@ -80,6 +82,7 @@ cts:       $(BUILD)/cts.odb
 groute:    $(BUILD)/groute.odb
 route:     $(BUILD)/route.odb
 droute:    $(BUILD)/droute.odb
+closure:   $(BUILD)/closure.odb
 final:     $(BUILD)/final.odb
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(BUILD)/synth.v
@@ -103,7 +106,13 @@ $(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/groute.odb
 $(BUILD)/droute.odb: $(BUILD)/droute.sum $(BUILD)/route.odb
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/droute.log
 
-$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/droute.odb
+$(BUILD)/droute.spef: $(BUILD)/extract.sum $(BUILD)/droute.odb
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract.log
+
+$(BUILD)/closure.odb: $(BUILD)/closure.sum $(BUILD)/droute.spef
+	$(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
+
+$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/closure.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # ----------------------------------------------------------------------
@@ -122,7 +131,7 @@ check: $(BUILD)/place.odb
 ci:
 	tests/crc_kat.sh
 	tests/four_state.sh
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check

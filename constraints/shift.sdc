@@ -46,6 +46,14 @@ set apb  [at_mean_arrival apb_clk]
 # clock gates whose test enable it drives.
 set_input_delay  {*}$core -max 4000 [get_ports scan_en]
 set_input_delay  {*}$core -min 0    [get_ports scan_en]
+set_input_delay  {*}$apb  -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb  -min 0    -add_delay [get_ports scan_en]
+
+# The tester drives scan_en against both shift clocks. Each register
+# takes it against its own clock, so its reference to the other clock is
+# no crossing and falls outside the crossing bounds below.
+set_false_path -from [get_clocks clk]     -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Chains 0 to 6 shift on clk and chain 7 on apb_clk.
 set_input_delay  {*}$core -max 4000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -97,5 +105,7 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # to one functional core period, as in functional mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# The status snapshot back to the APB side is bounded the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

@@ -78,6 +78,52 @@ proc register_latencies {} {
 }
 
 # ----------------------------------------------------------------------
+#  Port registers
+# ----------------------------------------------------------------------
+
+# The first registers from each data port, through any logic. Their
+# latency is checked against the mean that the port budgets count from.
+proc port_registers {} {
+    set found {}
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {$name in {clk apb_clk scan_en} || [$bterm getNet] eq "NULL"} continue
+        set direction [$bterm getIoType]
+        set frontier [list [$bterm getNet]]
+        set seen {}
+        for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                if {[dict exists $seen $net]} continue
+                dict set seen $net 1
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock]} continue
+                    if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+                        set side isOutputSignal
+                    } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+                        set side isInputSignal
+                    } else {
+                        continue
+                    }
+                    if {[is_register $inst]} {
+                        dict set found [$inst getName] $name
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {[$other $side] && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------
 #  Long clock nets
 # ----------------------------------------------------------------------
 

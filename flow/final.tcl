@@ -3,7 +3,7 @@
 # ======================================================================
 
 set build $::env(BUILD)
-set input $build/droute.odb
+set input $build/closure.odb
 set corners {slow fast}
 source flow/setup.tcl
 

@@ -33,30 +33,6 @@ set summary {}
 timing_line "global route"
 
 # ----------------------------------------------------------------------
-#  Clock balance on global-route parasitics
-# ----------------------------------------------------------------------
-
-# Balanced on the placement estimate, the register latencies spread over
-# 160 ps once routed, with long leaf nets up to 100 ps slower than their
-# estimate. The tree is balanced again on the router's parasitics, and
-# the constraints are read again for the new mean.
-set dbu [$block getDbUnitsPerMicron]
-source flow/clock_balance.tcl
-set clock_parasitics global_routing
-global_route -start_incremental
-split_long_clock_nets 30.0 route
-balance_clock route 6 8.0 18.0
-advance_late_macros 40.0
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $reports/route_congestion_clock.rpt
-
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-timing_line "clock balance"
-
-# ----------------------------------------------------------------------
 #  Repair on global-route parasitics
 # ----------------------------------------------------------------------
 

@@ -111,6 +111,25 @@ stage  = "layout"
 reason = "scan flops are swapped in before placement and stitched by location after it"
 
 # ----------------------------------------------------------------------
+#  Unread inputs
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned, so only address bits 11 to 2 are decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CTRL bit 0 (DEDUP_EN) is the only writable bit of rev A; every other register is read-only and reserved bits ignore writes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["link_rx_data[4]", "link_rx_data[5]", "link_rx_data[6]", "link_rx_data[7]", "link_rx_data[48]", "link_rx_data[49]", "link_rx_data[50]", "link_rx_data[51]", "link_rx_data[52]", "link_rx_data[53]", "link_rx_data[54]", "link_rx_data[55]", "link_rx_data[56]", "link_rx_data[57]", "link_rx_data[58]", "link_rx_data[59]", "link_rx_data[60]", "link_rx_data[61]", "link_rx_data[62]", "link_rx_data[63]"]
+reason = "bits of a link_rx message that no message type names are sent as 0 and ignored"
+
+# ----------------------------------------------------------------------
 #  Crossings
 # ----------------------------------------------------------------------
 
@@ -136,3 +155,10 @@ scheme = "qualified"
 from   = ["u_apb.loop_dedup_enable*", "u_cfg.status_flags*", "u_cfg.data_frames*",
           "u_cfg.ref_frames*", "u_cfg.crc_errors*", "u_cfg.dropped[*"]
 reason = "configuration and status words are held stable while the other side samples them after its synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.apb_pready"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out[7] ends the apb_clk chain and changes only while scan_en shifts; in functional mode scan_en is held at 0, so the port is static"

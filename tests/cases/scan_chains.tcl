@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 #  Netlist
 # ----------------------------------------------------------------------
 
-write_verilog $work/netlist.v
+# Fill and decap cells carry no function and have no simulation model.
+write_verilog -remove_cells {FILLER* DECAP*} $work/netlist.v
 
 # The platform has simulation models of the RVT cells only. Every LVT
 # master in use gets a module of the same ports around its RVT twin.
