@@ -144,10 +144,15 @@ timing_line "repaired"
 # Every net on a new, resized or moved cell loses its wires, and the
 # router connects them again around the fixed rest.
 set touched {}
+set changed {}
+set rows {}
 foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     set name [$inst getName]
     if {[dict exists $before $name] &&
         [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -155,6 +160,27 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# The first reroute stopped on a pin of an unchanged cell beside a new one
+# (DRT-1231, no access point), so the signal nets of the cells within
+# 0.5 um of a changed cell in its row are routed again as well.
+set reach [expr {round(0.5 * $dbu)}]
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                incr neighbours
+            }
+        }
+    }
+}
+puts "closure: [llength $changed] changed cells, $neighbours nets of their neighbours"
 # Nets that the router left with a violation are routed again too.
 set violations [open $reports/droute_drc.rpt]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $violations]] {

@@ -14,3 +14,8 @@ cts-0,c955035,cts,13.6,0,-48.0,,,23724,cts-1.rst
 cts-1a,c955035 with an earlier cts.tcl edit,cts,12.7,0,15.0,,,23825,cts-1.rst
 cts-1,c955035 with the cts.tcl edit,cts,7.0,0,5.1,,,23738,cts-1.rst
 route-1,c955035 with the cts.tcl and route.tcl edits,route,-285.7,-31.5,-122.8,51,,23738,route-1.rst
+cts-2,309a0eb,cts,14.6,0,5.1,,,,cts-2.rst
+route-2,a568674,route,5.1,0,4.8,84,,,route-2.rst
+route-3,f6c258e,route (stopped with EST-0104),-244.3,-30.3,-66.6,,,,route-2.rst
+signoff-1,1f99ef0 (flow) and 8dd08ac (configuration),final,-61.4,-0.976,-5.4,,1,23520,signoff-1.rst
+closure-1,8dd08ac,final,-7.1,-0.008,-0.1,,1,23534,closure-1.rst
