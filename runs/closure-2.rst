@@ -44,3 +44,32 @@ while its own net kept its old wire. The stage now also removes the wires of
 the signal nets of every cell within 0.5 um of a changed cell in its row, so
 that the router can move them too. Run closure-3 repeats the stage with
 that change.
+
+4 closure-3
+===========
+
+Run closure-3 repeated the stage at commit c9e1295 with that change. The
+repair gave the same figures (+10.3 ps setup, +10.0 ps hold), 2,476 cells
+had changed, and their neighbours added 2,680 nets, so 6,905 nets lost
+their wires. The router went from 22,172 violations after its first
+iteration to 1,121 after the second, and then stopped again in the third,
+on the scan input of another unchanged register:
+
+::
+
+    [ERROR DRT-1231] Pin u_link_tx.g_entry\[7\].entry\[80\]$_DFF_P_/SI does not have access point
+
+The neighbours of one row are not enough. The next attempt removes every
+signal wire and keeps the global-route guides, so that the router computes
+pin access for the whole design again (a full detailed route of about 50
+minutes here). The best routed database of this revision is therefore the
+one of closure-1.
+
+5 State of the stage
+====================
+
+Because both runs of the new version stopped in the reroute, ``flow/closure.tcl``
+is back to the version of closure-1 (commit 8dd08ac), so that ``make`` builds
+a final database. The steps of closure-2 and closure-3 (slow clock pins,
+early port registers, shift-mode hold, larger margins, neighbour nets) are in
+commit c9e1295 and come back together with the full reroute.

@@ -19,3 +19,5 @@ route-2,a568674,route,5.1,0,4.8,84,,,route-2.rst
 route-3,f6c258e,route (stopped with EST-0104),-244.3,-30.3,-66.6,,,,route-2.rst
 signoff-1,1f99ef0 (flow) and 8dd08ac (configuration),final,-61.4,-0.976,-5.4,,1,23520,signoff-1.rst
 closure-1,8dd08ac,final,-7.1,-0.008,-0.1,,1,23534,closure-1.rst
+closure-2,1d09fae,closure (stopped with DRT-1231),,,,,,,closure-2.rst
+closure-3,c9e1295,closure (stopped with DRT-1231),,,,,,,closure-2.rst

@@ -30,7 +30,7 @@ The targets of the requirements are listed against the measured figures below. T
 | coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | signoff-1 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent, two set aside by the tool's rules), 19 of 20 | signoff-1 |
 
-The design is not signed off: the last whole run ended in SIGNOFF FAIL, and signoff/pending lists every open item with its figure. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst). Passing in the whole runs: equivalence, gate simulation of every bench run on the final netlist, coverage, mutants, placement, grid, macros, power, IR drop, DRC, LVS, structure, crossings and the SDC checks. Open, each with its cause in runs/: setup at SS on two lane 1 hash paths and hold at FF on one path, a few ps each; shift-mode hold on scan_in[7] and scan_en, about 10 ps; two lane 0 port registers 52 ps from the register mean against 50; clock pin slew at TT of up to 180 ps on 147 leaf pins against 60; 10 data slew violations at SS; and one router marker. The closure stage now repairs the first four with larger margins, buffers the slow leaf nets and delays the early port registers (runs closure-2 and closure-3); the marker needs a gap between the two completion macros in the floorplan.
+The design is not signed off: the last whole run ended in SIGNOFF FAIL, and signoff/pending lists every open item with its figure. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst). Passing in the whole runs: equivalence, gate simulation of every bench run on the final netlist, coverage, mutants, placement, grid, macros, power, IR drop, DRC, LVS, structure, crossings and the SDC checks. Open, each with its cause in runs/: setup at SS on two lane 1 hash paths and hold at FF on one path, a few ps each; shift-mode hold on scan_in[7] and scan_en, about 10 ps; two lane 0 port registers 52 ps from the register mean against 50; clock pin slew at TT of up to 180 ps on 147 leaf pins against 60; 10 data slew violations at SS; and one router marker. A closure stage that repairs the first four with larger margins, buffers the slow leaf nets and delays the early port registers stopped twice in the incremental reroute on a pin without an access point (DRT-1231, runs closure-2 and closure-3), so the committed stage is that of closure-1 and the figures above are its own; the next attempt reroutes every signal net from the global-route guides. The marker needs a gap between the two completion macros in the floorplan.
 
 Other weaknesses that are known: the register latency spread of `clk` is about 150 ps at SS on the routed database (the project's own bar is 100 ps), because the tree was balanced on the placement estimate and some leaf nets were routed on M2 and M3; the completion macros stand one above the other without a gap, and the router leaves one M4 spacing marker at a pin of the upper one; the scan ports of chain 7 are timed against `clk` in functional mode and are listed as a crossing; the bench accepts a reference to an entry evicted up to 32 decisions earlier; the errored-range flag of the completion unit relies on CRC_ERROR being taken only for an outstanding frame; the control mutant 109 (`access_any` of cache bank 2 stuck at 1) survives, because it only loads an address register in idle cycles, which no output uses, and the tool's proof of that did not finish. Rev B (the ECO) is not built yet.
 
