@@ -4,7 +4,7 @@ Ponderosa-DWM is the inline deduplicating write-mirror engine of one controller 
 
 ![Routed layout of dwm_top](doc/layout.png)
 
-The picture is the routed layout of run signoff-1 (doc/layout.png, made by `make layout-image` from the final DEF). Macros are tan, cell density is grey, and signal wiring is blue on M1 to M3, green on M4 and M5 and red on M6 and M7. The eight cache macros and the two completion macros sit in the north band, the eight segment-buffer macros of the two lanes in the south band above their own pins, and the south pins run lane 0, lane 1, link out, link in, reference count and completions from west to east.
+The picture is the routed layout of run closure-1 (doc/layout.png, made by `make layout-image` from the final DEF). Macros are tan, cell density is grey, and signal wiring is blue on M1 to M3, green on M4 and M5 and red on M6 and M7. The eight cache macros and the two completion macros sit in the north band, the eight segment-buffer macros of the two lanes in the south band above their own pins, and the south pins run lane 0, lane 1, link out, link in, reference count and completions from west to east.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `tests/crc_kat.sh` | CRC known answers and the lane's hash against a bytewise reference |
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
 
-build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. `make signoff` takes about three hours on 8 threads. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order and clock latency spread are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
+build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. `make signoff` should take about three and a half hours on 8 threads, by the stage times of the recorded runs; it has not yet run end to end in one go, and its parts ran separately in the runs of runs/. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order and clock latency spread are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
 
 ## Documents
 
