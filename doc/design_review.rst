@@ -105,7 +105,9 @@ and runs/ holds the records of the flow runs.
        70 ps at the slow corner). Hold buffers still needed count within the
        cell estimate.
      - Hold at the fast corner on every macro input in the first routed run
-       in runs/, and sign-off timing
+       in runs/, and sign-off timing. Run closure-1 gives +12.7 ps at the
+       macro inputs (flow extraction); the macro clocks were 44 to 61 ps ahead
+       of the registers at FF after the tree (run cts-2)
    * - DR-9
      - Rev B. With a 1 us acknowledgment latency and hits spread over the
        last 1,024 frames, 12% of hits become data frames, the hit ratio falls

@@ -13,7 +13,7 @@ The targets of the requirements are listed against the measured figures below. T
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, slack >= 0 | -7.1 ps WNS (2 of 18,235 endpoints, TNS -7.8 ps); +150 ps at TT, +215 ps at FF | closure-1 |
-| hold at FF | slack >= 0 | -0.1 ps WNS (1 endpoint); +14.7 ps at SS | closure-1 |
+| hold at FF | slack >= 0 | -0.1 ps WNS (1 endpoint); +14.7 ps at SS; +12.7 ps at the macro inputs (flow extraction) | closure-1 |
 | scan shift mode | 100 MHz, setup and hold >= 0 | setup passes; hold -9.6 ps (scan_in[7] to its first scan flop) and -5.5 ps at SS (scan_en) | closure-1 |
 | uncertainty | 30 ps setup, 8 ps hold | in constraints/func.sdc and shift.sdc; sdc check passes | closure-1 |
 | APB clock | 100 MHz, asynchronous | 10 ns; crossings bounded by set_max_delay; crossings check passes | closure-1 |
