@@ -22,7 +22,7 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------
-#  Netlist helpers
+#  Netlist queries
 # ----------------------------------------------------------------------
 
 source flow/clock_balance.tcl
