@@ -554,7 +554,11 @@ Lookup and an older miss that           The order is free. A lookup that read it
 replaces a way of the same set          the older miss's insert was written can hit the entry
                                         that the insert replaces, and it then refers to that
                                         entry's copy, which the partner still holds. A lookup
-                                        that read the bank after the write cannot.
+                                        that read the bank after the write cannot. With a
+                                        window of four entries such a reference is at most
+                                        nine decisions younger than the miss, because no more
+                                        lookups can start behind the miss before its insert
+                                        is written.
 Decision write and release read on      The write goes first and the release waits one cycle.
 one completion macro
 Two decisions in one cycle              Older first into the frame queue, the request queue and
@@ -563,8 +567,10 @@ Credit return and decision in one       The decision uses the count before the r
 cycle                                   count is the old count less the cost plus the return,
                                         limited to 65,535.
 ACK outside the outstanding range       Ignored.
-CRC_ERROR outside the outstanding       Ignored.
-range, or while not up or recovering
+CRC_ERROR outside the outstanding       Ignored, with no change to the link state, the
+range, or while not up or recovering    errored range, CRC_ERRORS or any completion. A
+                                        released frame and one not yet decided are both
+                                        outside the range.
 CRC_ERROR during a data frame           The frame is finished. Frames whose header is on the port
                                         by R+6 are sent, and no later frame is.
 INIT_REPLY of an old epoch              Ignored.
@@ -613,3 +619,45 @@ Because at most 512 frames are outstanding, a sequence number is ambiguous
 only against cache entries older than 65,536 frames. Rev A uses stored
 sequence numbers only to copy them into ``ref_seq``, so the wrap changes
 nothing at the ports.
+
+
+15 Revision B acknowledgment rule
+=================================
+
+In rev B a decision that matches is sent as a data frame instead of a
+reference frame when ``CTRL.ACK_RULE`` is 1 and the match is a window entry,
+the older decision of the same cycle, or a cache entry whose stored sequence
+number s is unacknowledged:
+
+   (s - ack - 1) mod 2^16 < (next - ack - 1) mod 2^16
+
+Here next is ``next_seq`` at the start of decision cycle D, the same for both
+decisions of the cycle, and ack is the acknowledgment as it stood in cycle
+D-1. An ACK, CRC_ERROR or INIT_REPLY on ``link_rx`` in cycle R is therefore
+used by the rule from decisions in cycle R+3, one cycle after it counts for
+completions. The outcomes are given in the following table.
+
+================================================  ===============  ===============
+Match                                             ACK_RULE = 0     ACK_RULE = 1
+================================================  ===============  ===============
+Cache entry, acknowledged                         Reference        Reference
+Cache entry, unacknowledged                       Reference        Data frame
+Cache entry 65,536 or more frames old whose       Reference        Data frame
+number lies in the outstanding range
+Window entry                                      Reference        Data frame
+Older decision of the same cycle                  Reference        Data frame
+================================================  ===============  ===============
+
+A converted hit is a data frame at every port. It costs 17 credits and
+follows the stall rules of a data frame, its header has kind 1 with
+``ref_handle`` and ``ref_seq`` 0, its request is NEW with its own handle as
+target, it completes with ``cpl_dedup`` = 0, counts in DATA_FRAMES and frees
+its slot as a data frame does. It inserts nothing, so the matched entry stays
+in the cache, and its window space is released at the decision as for a
+reference frame.
+
+A lookup that read an entry before an older miss replaced it (section 13) is
+judged on the number of that entry. When it is sent in full nothing is
+inserted, while a lookup that read after the write inserts its own entry.
+Both show the same data frame at the ports, so only later decisions on that
+set tell them apart.

@@ -22,7 +22,8 @@ package dwm_model_pkg;
 
   // Decisions this far back may still have read the cache before an older
   // eviction was written, so a hit on the evicted entry is accepted from them.
-  localparam int STALE_REACH = 32;
+  // Nine lookups at most start behind the evicting miss before its insert is written.
+  localparam int STALE_REACH = 9;
 
   // ==========================================================================
   // CRCs

@@ -1638,6 +1638,78 @@ module dwm_tb;
     check_registers();
   endtask
 
+  // Longest stale reference. Four bank 2 hits wait for credit while ten more
+  // segments queue behind them. On release a miss in a full set starts beside
+  // a bank 0 hit, and eight bank 2 hits follow. They take the bank in the
+  // cycles that the miss's insert needs for its read and its write, and the
+  // last of them reads the entry that the insert replaces.
+  task automatic stale_reach_case();
+    data_block fills [$];
+    data_block other;
+    data_block remote;
+    data_block evictor;
+    data_block order [$];
+    decision   victim;
+    decision   reuse;
+    int        first;
+    int        row;
+
+    partner_grant = 0;
+    core_reset_pulse(4);
+    wait_up(3000);
+    partner_hold_credits = 1;
+
+    // Full set 2/130 with ways 0 to 3 in order, and the two hit targets
+    for (int k = 0; k < 4; k++)
+      fills.push_back(make_block(1, place(2, 130, 140 + k)));
+    other   = make_block(1, place(2, 131, 150));
+    remote  = make_block(1, place(0, 132, 151));
+    evictor = make_block(1, place(2, 130, 152));
+    for (int k = 0; k < 4; k++)
+      queue_segment(k % 2, fills[k], 0);
+    queue_segment(0, other, 0);
+    queue_segment(1, remote, 0);
+    partner_send_credit(6 * 17);
+    drain(3000);
+
+    // Lane 0 takes even positions and lane 1 odd ones, in lockstep
+    for (int k = 0; k < 4; k++)
+      order.push_back(other);
+    order.push_back(evictor);
+    order.push_back(remote);
+    for (int k = 0; k < 7; k++)
+      order.push_back(other);
+    order.push_back(fills[0]);
+    first = model.next_index;
+    sources[0].hold = 1;
+    sources[1].hold = 1;
+    @(negedge clk);
+    foreach (order[k])
+      queue_segment(k % 2, order[k], 0);
+    sources[0].hold = 0;
+    sources[1].hold = 0;
+    cycles(200);
+    if (model.pending.size() != order.size() || next_rc_index != first)
+      fail($sformatf("stale reach setup: %0d segments held and %0d decided, expected %0d and none",
+                     model.pending.size(), next_rc_index - first, order.size()));
+    partner_send_credit(400);
+    drain(3000);
+    partner_hold_credits = 0;
+
+    victim = model.decided[first + 4];
+    reuse  = model.decided[first + 13];
+    if (victim.kind != KIND_DATA || reuse.kind != KIND_REF || !reuse.stale_hit
+        || reuse.evictor != victim.index || reuse.index - reuse.evictor != STALE_REACH)
+      fail($sformatf("stale reach: index %0d does not refer to the entry that index %0d replaced",
+                     first + 13, first + 4));
+
+    // One decision further the model must refuse the same reference
+    row = fills[0].bank() * 256 + fills[0].set_index();
+    if (model.cache.stale_match(row, fills[0].tag(), reuse.ref_handle, victim.index + STALE_REACH) == null
+        || model.cache.stale_match(row, fills[0].tag(), reuse.ref_handle, victim.index + STALE_REACH + 1) != null)
+      fail("stale reach: the model's reach is not exactly STALE_REACH decisions");
+  endtask
+
   task automatic test_stalls();
     data_block repeated [$];
     data_block twin;
@@ -1796,6 +1868,8 @@ module dwm_tb;
       partner_send_credit(200);
       drain(6000);
     end
+
+    stale_reach_case();
 
     partner_grant = 2048;
     core_reset_pulse(4);
@@ -2136,6 +2210,53 @@ module dwm_tb;
       fail("crcerror setup: the duplicate segment never reached its last beat");
   endtask
 
+  // Reports that name a released frame or one not yet decided are outside the
+  // outstanding range. Each must be ignored while four frames are held
+  // outstanding, which then complete without cpl_error.
+  task automatic stray_reports();
+    int released;
+    int errored_start;
+    int crc_errors;
+    for (int k = 0; k < 6; k++)
+      queue_segment(k % 2, make_block(0, '0), 0);
+    drain(3000);
+    released      = model.next_index - 1;
+    errored_start = error_index;
+    crc_errors    = model.crc_errors;
+    if (next_cpl_index != model.next_index || link_ack_index != released || errored_start < 0)
+      fail("stray report setup: the last frame is not released, or no errored range came before");
+
+    partner_hold_acks = 1;
+    for (int k = 0; k < 4; k++)
+      queue_segment(k % 2, make_block(0, '0), 0);
+    for (int waited = 0; waited < 3000 && (next_frame_index != released + 5 || tx_in_payload); waited += 10)
+      cycles(10);
+    if (next_frame_index != released + 5 || next_cpl_index != released + 1)
+      fail("stray report setup: the four frames are not sent and held outstanding");
+
+    // Released: the newest, an older one, and the first of the errored range
+    partner_send_crc_error(released);
+    partner_send_crc_error(released - 3);
+    partner_send_crc_error(errored_start);
+
+    // Not outstanding: next_seq itself and a number further on
+    partner_send_crc_error(model.next_index);
+    partner_send_crc_error(model.next_index + 7);
+    cycles(20);
+    if (model.crc_errors != crc_errors || recovering)
+      fail("stray report: a report outside the outstanding range was taken");
+    apb_expect(ADDR_STATUS, 32'h0000_0009, "STATUS after stray reports", 0);
+    apb_expect(ADDR_CRC_ERRORS, crc_errors, "CRC_ERRORS after stray reports", 0);
+
+    partner_hold_acks = 0;
+    queue_segment(0, make_block(0, '0), 0);
+    drain(3000);
+    if (next_cpl_index != released + 6)
+      fail("stray report: the frames held outstanding did not all complete");
+    settle();
+    check_registers();
+  endtask
+
   task automatic test_crcerror();
     data_block old_blocks [$];
     int        target;
@@ -2201,6 +2322,7 @@ module dwm_tb;
     drain(20000);
     settle();
     check_registers();
+    stray_reports();
   endtask
 
   task automatic test_apb();
