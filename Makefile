@@ -170,3 +170,5 @@ FORCE:
 include mk/views.mk
 include mk/checks.mk
 include mk/image.mk
+-include mk/eco.mk
+-include mk/eco_flow.mk
