@@ -23,7 +23,7 @@ own-checks:
 	@rm -f $(BUILD)/reports/own_checks.rpt
 	set -o pipefail; BUILD=$(BUILD) OWN_CHECKS_INPUT=$(OWN_CHECKS_INPUT) \
 	    timeout $(OWN_TIMEOUT) $(OWN_CHECKS) 2>&1 | tee $(BUILD)/logs/own_checks.log
-	@grep -qx 'own checks: 5 passed, 0 failed' $(BUILD)/reports/own_checks.rpt
+	@grep -qx 'own checks: 7 passed, 0 failed' $(BUILD)/reports/own_checks.rpt
 
 # ----------------------------------------------------------------------
 #  Self-test
@@ -59,7 +59,9 @@ $(eval $(call own_case,outline,outline,OUTLINE_WIDTH=100))
 $(eval $(call own_case,pins,pin_order,OWN_CHECKS_INPUT=$(OWN_SELFTEST)/bad.odb))
 $(eval $(call own_case,skew,clock_latency,OWN_SKEW_MAX_PS=1))
 $(eval $(call own_case,slew,clock_slew,OWN_CLOCK_SDC=tests/cases/own_checks_clock_slew.sdc))
+$(eval $(call own_case,density,density,OWN_DENSITY_MAX_PCT=10))
+$(eval $(call own_case,decide,decide_slack,OWN_DECIDE_SLACK_MIN_PS=1000))
 $(eval $(call own_case,missing,input,OWN_CHECKS_INPUT=$(OWN_SELFTEST)/none.odb))
 
-own-checks-selftest: $(addprefix own-checks-case-,slvt outline pins skew slew missing)
+own-checks-selftest: $(addprefix own-checks-case-,slvt outline pins density skew slew decide missing)
 	@echo "own-checks self-test: every case failed as expected"

@@ -35,7 +35,7 @@ proc verdict {item ok figures} {
 proc settle {} {
     say "own checks: $::passed passed, $::failed failed"
     close $::report
-    exit [expr {$::failed || $::passed != 5 ? 1 : 0}]
+    exit [expr {$::failed || $::passed != 7 ? 1 : 0}]
 }
 
 # Run one item, so that an error fails it instead of ending the script.
@@ -58,6 +58,8 @@ set aspect_range   {1.8 2.2}
 set skew_max_ps    [setting OWN_SKEW_MAX_PS  100]
 set clock_sdc      [setting OWN_CLOCK_SDC    ""]
 set clock_names    {clk apb_clk}
+set density_max    [setting OWN_DENSITY_MAX_PCT     60]
+set decide_min_ps  [setting OWN_DECIDE_SLACK_MIN_PS 150]
 set south_groups   {lane0_* lane1_* link_tx_* link_rx_* rc_* cpl_*}
 set north_groups   {clk apb_clk rst_n apb_rst_n apb_p* scan_en scan_in scan_out}
 
@@ -263,6 +265,94 @@ item pin_order {
     } else {
         verdict pin_order 1 "south $count pins west to east: [join $spans {, }] um; north $north pins"
     }
+}
+
+# ----------------------------------------------------------------------
+#  Decide and APB density
+# ----------------------------------------------------------------------
+
+# Overlap of an object with a box, in dbu squared
+proc overlap {box region} {
+    lassign $region x0 y0 x1 y1
+    set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+    if {$dx <= 0 || $dy <= 0} {
+        return 0.0
+    }
+    return [expr {double($dx) * $dy}]
+}
+
+# The region is taken two ways, and both must stay under the limit. The
+# box spans the registers and clock gates of decide, apb_regs and the
+# crossing, the only cells that synthesis names after their unit. The
+# column is the north center column of the floorplan, the rows between
+# the fourth and fifth cache macros from the west, above their foot.
+item density {
+    set box {1e12 1e12 -1e12 -1e12}
+    set cache {}
+    foreach inst [$block getInsts] {
+        set bounds [$inst getBBox]
+        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+            lappend cache [list [$bounds xMin] [$bounds yMin] [$bounds xMax]]
+        }
+        if {![regexp {^u_(decide|apb|cfg)\.} [$inst getName]]} continue
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$bounds xMin])}] [expr {min($y0, [$bounds yMin])}] \
+                      [expr {max($x1, [$bounds xMax])}] [expr {max($y1, [$bounds yMax])}]]
+    }
+    if {[lindex $box 0] > [lindex $box 2]} {
+        error "no decide or APB cells"
+    }
+    if {[llength $cache] != 8} {
+        error "[llength $cache] cache macros, not 8"
+    }
+    set cache [lsort -integer -index 0 $cache]
+    set column [list [lindex $cache 3 2] [lindex $cache 3 1] [lindex $cache 4 0] [[$block getCoreArea] yMax]]
+    set regions [dict create box $box column $column]
+
+    # Free sites are row area less taps. Fill and decap count as free.
+    set sites {box 0.0 column 0.0}
+    set taps  {box 0.0 column 0.0}
+    set cells {box 0.0 column 0.0}
+    foreach row [$block getRows] {
+        dict for {name region} $regions {
+            dict set sites $name [expr {[dict get $sites $name] + [overlap [$row getBBox] $region]}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+            set kind taps
+        } elseif {[is_logic $master]} {
+            set kind cells
+        } else {
+            continue
+        }
+        dict for {name region} $regions {
+            set area [overlap [$inst getBBox] $region]
+            if {$area > 0} {
+                dict set $kind $name [expr {[dict get [set $kind] $name] + $area}]
+            }
+        }
+    }
+
+    set ok 1
+    set figures {}
+    dict for {name region} $regions {
+        set free [expr {[dict get $sites $name] - [dict get $taps $name]}]
+        if {$free <= 0} {
+            error "no free sites in the $name"
+        }
+        set density [expr {100.0 * [dict get $cells $name] / $free}]
+        if {$density >= $density_max} {
+            set ok 0
+        }
+        lassign [lmap value $region {um $value}] x0 y0 x1 y1
+        lappend figures [format "%s (%.1f-%.1f, %.1f-%.1f) %.1f%% (%.1f of %.1f um2)" \
+            $name $x0 $x1 $y0 $y1 $density [um [um [dict get $cells $name]]] [um [um $free]]]
+    }
+    verdict density $ok "[join $figures {, }], limit $density_max%"
 }
 
 # ----------------------------------------------------------------------
@@ -505,6 +595,43 @@ item clock_slew {
         lappend figures [format "%s worst %.1f ps (limit %s) at %s" $corner $slew $limit $name]
     }
     verdict clock_slew [expr {$over == 0}] "$over over, [join $figures {, }]"
+}
+
+# ----------------------------------------------------------------------
+#  Decide cycle
+# ----------------------------------------------------------------------
+
+# Every register of decide that closes F+4, by instance name. The segment
+# table is written at F, the frame counters count a cycle after the
+# decision, and ack_seq_q copies the acknowledgment, so these are left out.
+item decide_slack {
+    if {$timing_error ne ""} {
+        error $timing_error
+    }
+    set endpoints {}
+    foreach cell [get_cells u_decide.*] {
+        if {![regexp {^u_decide\.(u_table|u_data_count|u_ref_count|ack_seq_q)} [get_full_name $cell]]} {
+            lappend endpoints $cell
+        }
+    }
+    if {[llength $endpoints] == 0} {
+        error "no decide registers"
+    }
+
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -corner slow -to $endpoints -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq "" || ![string is double -strict [get_property $worst slack]]} {
+        error "no constrained path into the decide registers"
+    }
+    set slack [get_property $worst slack]
+    verdict decide_slack [expr {$slack >= $decide_min_ps}] [format \
+        "slow setup %.1f ps from %s to %s, worst of %d cells, limit %s ps" $slack \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] \
+        [llength $endpoints] $decide_min_ps]
 }
 
 settle
