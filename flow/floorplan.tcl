@@ -162,13 +162,18 @@ set cache_height [microns [[[$block findInst [lindex $cache_macros 0]] getMaster
 set cache_y      [on_grid [expr {$core_y1 - $cache_height}]]
 set west_end     [place_pairs [lrange $cache_macros 0 3] $core_x0 $cache_y]
 
-# completion macros stacked at the north-east corner, pins west
+# completion macros stacked at the north-east corner, pins west. Abutted,
+# a pin at the foot of the upper macro was routed too close to the lower
+# one's blockage (M4 spacing), so the stack keeps two halos between them.
 set cpl_master [[$block findInst [lindex $cpl_macros 0]] getMaster]
 set cpl_width  [microns [$cpl_master getWidth]]
 set cpl_height [microns [$cpl_master getHeight]]
 set cpl_x      [expr {$core_x1 - $cpl_width}]
-place_macro -macro_name [lindex $cpl_macros 1] -location [list $cpl_x [on_grid [expr {$core_y1 - $cpl_height}]]] -orientation R0
-place_macro -macro_name [lindex $cpl_macros 0] -location [list $cpl_x [on_grid [expr {$core_y1 - 2 * $cpl_height - $backs}]]] -orientation R0
+set stack_gap  [expr {2 * $halo}]
+set upper_y    [on_grid [expr {$core_y1 - $cpl_height}]]
+set lower_y    [on_grid [expr {$upper_y - $cpl_height - $stack_gap}]]
+place_macro -macro_name [lindex $cpl_macros 1] -location [list $cpl_x $upper_y] -orientation R0
+place_macro -macro_name [lindex $cpl_macros 0] -location [list $cpl_x $lower_y] -orientation R0
 
 # banks 2-3 end one channel west of the completion macros
 set east_start [expr {$cpl_x - $channel - [group_width [lrange $cache_macros 4 7]]}]

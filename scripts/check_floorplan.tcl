@@ -45,7 +45,7 @@ if {![file exists $design] || ![file exists $netlist]} {
 if {[file extension $design] eq ".def"} {
     set lef $::env(FLOW_HOME)/platforms/asap7/lef
     read_lef $lef/asap7_tech_1x_201209.lef
-    foreach name {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a fakeram_256x128 fakeregfile_128x64 fakeram7_256x34} {
+    foreach name {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeregfile_128x64 fakeram7_256x34} {
         read_lef $lef/$name.lef
     }
     read_def $design
@@ -131,6 +131,22 @@ dict for {name box} $boxes {
 }
 verdict macros_legal [expr {[llength $bad] == 0}] \
     [expr {[llength $bad] ? [join [lsort -unique $bad] "; "] : "[llength $macros] macros inside the core, fixed, apart"}]
+
+# Macros stacked in one column keep two halos between them, so that no
+# pin at a macro's foot or head is routed against its neighbour.
+set bad {}
+dict for {name box} $boxes {
+    lassign $box x0 y0 x1 y1
+    dict for {other other_box} $boxes {
+        lassign $other_box a0 b0 a1 b1
+        if {$other eq $name || $a1 <= $x0 || $a0 >= $x1 || $b0 < $y1 - 1e-6} continue
+        if {$b0 - $y1 < 2 * $halo - 1e-6} {
+            lappend bad [format "%s %.2f um under %s" $name [expr {$b0 - $y1}] $other]
+        }
+    }
+}
+verdict macro_stacking [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? [join $bad "; "] : "stacked macros at least [expr {2 * $halo}] um apart"}]
 
 # Pins face a channel: R0 puts them west, MY east. The space in front of
 # them reaches the core edge or the next macro beyond two halos and the
