@@ -70,11 +70,13 @@ set_input_delay  {*}$core -min 0   [get_ports rc_* -filter "direction == input"]
 set_output_delay {*}$core -max 500 [get_ports cpl_*]
 set_output_delay {*}$core -min 0   [get_ports cpl_*]
 
-# scan ports, idle in this mode
-set_input_delay  {*}$core -max 400 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 400 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+# scan ports of chains 0 to 6, idle in this mode
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core -max 400 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------
 #  APB clock interface
@@ -86,6 +88,12 @@ set_input_delay  {*}$apb -max 4000 [get_ports apb_p* -filter "direction == input
 set_input_delay  {*}$apb -min 0    [get_ports apb_p* -filter "direction == input"]
 set_output_delay {*}$apb -max 4000 [get_ports apb_p* -filter "direction == output"]
 set_output_delay {*}$apb -min 0    [get_ports apb_p* -filter "direction == output"]
+
+# chain 7 shifts on apb_clk, so its scan ports are timed against it
+set_input_delay  {*}$apb -max 400  [get_ports {scan_in[7]}]
+set_input_delay  {*}$apb -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 400  [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0    [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------
 #  Asynchronous inputs and crossings

@@ -51,11 +51,12 @@ set_input_delay  {*}$apb  -min 0    -add_delay [get_ports scan_en]
 
 # The tester drives scan_en against both shift clocks, and each register
 # takes it against its own clock. Against the other clock it still needs
-# a bound, in place of the 1 ns crossing bound below. The 4 ns input
-# delay and the enable tree to 8,000 pins take about 6.6 ns at SS, so the
-# bound is 8 ns, inside the 10 ns shift period.
-set_max_delay 8000 -ignore_clock_latency -from [get_clocks clk]     -through [get_ports scan_en] -to [get_clocks apb_clk]
-set_max_delay 8000 -ignore_clock_latency -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# a bound, in place of the 1 ns crossing bound below. The enable tree to
+# 8,300 pins takes about 0.5 ns at SS after placement, so the 4 ns input
+# delay and the tree are bounded at 6 ns, which leaves 1.5 ns for routing
+# and repair and stays inside the 10 ns shift period.
+set_max_delay 6000 -ignore_clock_latency -from [get_clocks clk]     -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_max_delay 6000 -ignore_clock_latency -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Chains 0 to 6 shift on clk and chain 7 on apb_clk.
 set_input_delay  {*}$core -max 4000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -155,10 +155,3 @@ scheme = "qualified"
 from   = ["u_apb.loop_dedup_enable*", "u_cfg.status_flags*", "u_cfg.data_frames*",
           "u_cfg.ref_frames*", "u_cfg.crc_errors*", "u_cfg.dropped[*"]
 reason = "configuration and status words are held stable while the other side samples them after its synchronized toggle"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_apb.apb_pready"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan_out[7] ends the apb_clk chain and changes only while scan_en shifts; in functional mode scan_en is held at 0, so the port is static"
