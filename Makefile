@@ -52,11 +52,11 @@ $(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum)
 $(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
 $(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl constraints/func.sdc,,$(BUILD)/place.sum))
 $(eval $(call stage_sum,groute,flow/setup.tcl flow/groute.tcl,,$(BUILD)/cts.sum))
-$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
+$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
 $(eval $(call stage_sum,droute,flow/setup.tcl flow/droute.tcl,,$(BUILD)/route.sum))
 $(eval $(call stage_sum,extract,flow/setup.tcl flow/extract.tcl,,$(BUILD)/droute.sum))
-$(eval $(call stage_sum,closure,flow/setup.tcl flow/closure.tcl flow/clock_balance.tcl constraints/func.sdc constraints/shift.sdc,,$(BUILD)/extract.sum))
-$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/closure.sum))
+$(eval $(call stage_sum,closure,flow/setup.tcl flow/closure.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/extract.sum))
+$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/closure.sum))
 
 synth: $(BUILD)/synth.v
 

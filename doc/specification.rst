@@ -549,7 +549,9 @@ Lane 1: two pairs           ``fakeregfile_128x64``  South band, lane 1
 ==========================  ======================  ==================
 
 The two completion macros are stacked at the north-east corner in R0, with
-their pins facing west across a 20 um channel toward bank 3. The lane buffers
+their pins facing west across a 20 um channel toward bank 3. Two halos (4 um)
+separate them, because a pin at the foot of the upper macro was otherwise
+routed within M4 spacing of the lower one. The lane buffers
 sit directly below the north band, four per lane, so that each lane's buffer
 is above its own pins. Every macro has a halo of at least 2 um, and soft
 blockages cover channel mouths where global routing overflows. Objects are
@@ -618,6 +620,22 @@ Port registers sit in the south strip and hang on one balanced branch, so that
 every port sees the same clock insertion delay. Input ports have a minimum
 delay of zero, so each input path needs at least that insertion delay at the
 fast corner. The port branch is kept short for that reason.
+
+The router takes leaf clock nets, which hold most of the clock wire, through
+M2 and M3, whatever the clock layer range, and only the nets between clock
+buffers through M4 to M7. The tree is therefore estimated with the M2 and M3
+wire (41 ohm/um) instead of the M5 figure (19 ohm/um). Leaf clusters hold at
+most 12 sinks within 20 um. A leaf net with a clock pin over 50 ps at the slow
+corner, or with a load more than 15 um from its driver, gets a buffer for each
+15 um bin of its loads, so that the long part of the net runs between buffers
+on the clock layers. The clock pin slew limit is 60 ps at the typical corner.
+
+The scan enable drives about 8,300 pins (every scan flop and the test enable
+of every clock gate). It is built as a tree from its north pin: a buffer for
+each 15 um bin of pins, one for each 75 um region of those, and the port
+buffer at the root, with repeaters that electrical repair adds on the long
+region nets. It reaches every pin in about 0.5 ns at the slow corner after
+placement.
 
 
 9 Budgets

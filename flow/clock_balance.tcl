@@ -335,3 +335,143 @@ proc advance_late_macros {minimum_lead} {
         if {$late == 0} break
     }
 }
+
+# ----------------------------------------------------------------------
+#  Slow clock pins
+# ----------------------------------------------------------------------
+
+# The clock pin slew bar is 60 ps at TT, and TT runs at 0.6 to 1.0 of
+# SS. The builder drives some leaves from a branch point of a gated
+# tree, up to 30 um away, and the router takes such leaves through
+# congested M2 and M3 at two to three times the estimated length. So a
+# leaf net gets a buffer for each 15 um bin of its loads where a register
+# pin is over the slew limit at SS, or where a load lies farther than the
+# reach from the driver.
+proc split_slow_clock_nets {limit reach tag} {
+    refresh_parasitics
+    set dbu [$::block getDbUnitsPerMicron]
+    set slow_nets {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver [driver_of $net]
+        if {$driver eq "" || [dict exists $slow_nets [$net getName]]} continue
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+        lassign [location_of [$driver getInst]] x0 y0
+        lassign [location_of [$iterm getInst]] x y
+        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+        if {$slew > $limit || $distance > $reach} {
+            dict set slow_nets [$net getName] $net
+        }
+    }
+    set added 0
+    dict for {name net} $slow_nets {
+        set bins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [location_of [$iterm getInst]] x y
+            dict lappend bins [list [expr {int($x / (15.0 * $dbu))}] [expr {int($y / (15.0 * $dbu))}]] $iterm
+        }
+        dict for {bin loads} $bins {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $loads {
+                lassign [location_of [$iterm getInst]] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] clock_slew_${tag}_$added]
+            set branch [odb::dbNet_create $::block clock_slew_net_${tag}_$added]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+    }
+    puts "clock: [dict size $slow_nets] leaf nets over $limit ps at SS or $reach um long, $added buffers"
+}
+
+# ----------------------------------------------------------------------
+#  Tree figures
+# ----------------------------------------------------------------------
+
+# One line for each corner (insertion, spread, port registers, slowest
+# clock pin) and the buffer count, on whatever parasitics are loaded.
+proc clock_tree_figures {stage} {
+    lassign [register_latencies] latencies means
+    set ports [port_registers]
+    set lines {}
+    foreach corner {slow fast} {
+        set values {}
+        set worst_port 0.0
+        dict for {iterm corners} $latencies {
+            set value [dict get $corners $corner]
+            lappend values $value
+            set name [[$iterm getInst] getName]
+            if {[dict exists $ports $name]} {
+                set offset [expr {$value - [dict get $means $corner]}]
+                if {abs($offset) > abs($worst_port)} {
+                    set worst_port $offset
+                }
+            }
+        }
+        set values [lsort -real $values]
+        lappend lines [format "%-8s %-4s insertion %6.1f ps  spread %6.1f ps  port registers %+6.1f ps" \
+            $stage [dict get {slow SS fast FF} $corner] [dict get $means $corner] \
+            [expr {[lindex $values end] - [lindex $values 0]}] $worst_port]
+    }
+
+    # The late slew of a vertex is the largest over the corners, so SS.
+    set slew 0.0
+    set slew_pin ""
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set value [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+        if {$value > $slew} {
+            set slew $value
+            set slew_pin [get_full_name $pin]
+        }
+    }
+    lappend lines [format "%-8s SS   slowest register clock pin %.1f ps (%s)" $stage $slew $slew_pin]
+    set buffers 0
+    foreach inst [$::block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            incr buffers
+        }
+    }
+    lappend lines [format "%-8s clock buffers %d" $stage $buffers]
+    puts [join $lines \n]
+    return $lines
+}
+
+# ----------------------------------------------------------------------
+#  Early port registers
+# ----------------------------------------------------------------------
+
+# Port registers must sit within 50 ps of the register mean at every
+# corner. One that is earlier than the limit at SS gets a buffer at its
+# own clock pin.
+proc delay_early_port_registers {limit tag} {
+    lassign [register_latencies] latencies means
+    set delayed 0
+    dict for {name port} [port_registers] {
+        set iterm [[$::block findInst $name] findITerm CLK]
+        if {![dict exists $latencies $iterm]} continue
+        if {[dict get $latencies $iterm slow] - [dict get $means slow] < -$limit} {
+            delay_unit $iterm clock_delay_${tag}_port_$delayed
+            incr delayed
+        }
+    }
+    puts "clock: $delayed early port registers delayed"
+}

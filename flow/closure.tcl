@@ -15,6 +15,7 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+tighten_decide_cycle 150
 set_propagated_clock [all_clocks]
 
 proc timing_line {label} {
@@ -38,6 +39,17 @@ proc cell_state {} {
     }
     return $state
 }
+
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        lappend changed $inst
+    }
+    return $changed
+}
 set before [cell_state]
 
 # ----------------------------------------------------------------------
@@ -47,36 +59,80 @@ set before [cell_state]
 # Repaired nets fall back to the placement estimate, every other net
 # keeps its extracted parasitics.
 set_routing_layers -signal M2-M7 -clock M4-M7
-unset_case_analysis [get_ports scan_en]
+release_scan_enable
 global_route -start_incremental
 
+# A resized register moves its clock pin, so its whole leaf net would be
+# routed again and the clock arrivals shift. In closure-4 that cost 23 ps
+# of setup and 17 ps of hold after the reroute. Registers therefore keep
+# their size here, and the margins cover what the reroute still takes.
+set registers [all_registers -cells]
+set_dont_touch $registers
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+unset_dont_touch $registers
+timing_line "repaired"
+
+# ----------------------------------------------------------------------
+#  Legalization of the changed cells
+# ----------------------------------------------------------------------
+
+# A new or resized cell that abuts an unchanged one can leave that cell's
+# pin without an access point, and the incremental router then stops
+# (DRT-1231). The changed cells are legalized with one free site on each
+# side, and every other cell is locked meanwhile so that none moves.
+set changed [changed_cells $before]
+set padded {}
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+    dict set padded [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $padded [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 check_placement -verbose
-timing_line "repaired"
+puts "closure: [llength $changed] cells new, resized or moved"
 
 # ----------------------------------------------------------------------
 #  Rerouting
 # ----------------------------------------------------------------------
 
-# Every net on a new, resized or moved cell loses its wires, and the
-# router connects them again around the fixed rest.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
+proc signal_nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+proc destroy_wires {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
 }
-# Nets that the router left with a violation are routed again too.
+
+# Every net on a changed cell loses its wires, and the router connects
+# them again around the fixed rest. Nets that the router left with a
+# violation are routed again too.
+set touched [signal_nets_of [changed_cells $before]]
 set violations [open $reports/droute_drc.rpt]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $violations]] {
     foreach candidate [list $name [string map {\\ {}} $name]] {
@@ -88,21 +144,50 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $violations]] {
     }
 }
 close $violations
-
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+destroy_wires $touched
 puts "closure: [dict size $touched] nets rerouted"
-
 global_route -end_incremental -allow_congestion
-detailed_route \
-    -droute_end_iter 64 \
-    -or_seed 42 \
-    -output_drc $reports/closure_drc.rpt \
-    -verbose 1
+
+# A pin that still has no access point stops the router. The nets of its
+# cell lose their wires too and the route starts again, up to three
+# times, before every signal wire is removed and routed from the guides.
+proc route_detail {} {
+    detailed_route \
+        -droute_end_iter 64 \
+        -or_seed 42 \
+        -output_drc $::reports/closure_drc.rpt \
+        -verbose 1
+}
+
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+    set route_log ""
+    if {![catch {tee -variable route_log route_detail} message]} {
+        set routed 1
+        break
+    }
+    set stuck {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+        set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            lappend stuck $inst
+        }
+    }
+    puts "closure: route attempt $attempt stopped ($message), [llength $stuck] cells without pin access"
+    if {![llength $stuck]} break
+    destroy_wires [signal_nets_of $stuck]
+}
+if {!$routed} {
+    puts "closure: every signal wire is removed and routed again from the guides"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    route_detail
+}
+
 check_antennas -report_file $reports/closure_antennas.rpt
 if {![design_is_routed]} {
     error "closure: the design has unrouted nets"

@@ -6,6 +6,7 @@ set build $::env(BUILD)
 set input $build/place.odb
 set corners {slow fast}
 source flow/setup.tcl
+tighten_decide_cycle 150
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -14,12 +15,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The platform estimates clock wire at 51 ohm/um. The tree is routed on
-# M5, which has 19.
-set_wire_rc -clock -layer M5
+# The router takes leaf nets, which hold most of the clock wire, through
+# M2 and M3 (41 ohm/um), whatever the clock layer range, and the trunk
+# through M4 to M7. The estimate uses the leaf layers, so the tree is
+# sized for the slew that the routed leaves show.
+set_wire_rc -clock -layers {M2 M3}
 
 # Leave the scan enable free so that shift paths get hold repair too.
-unset_case_analysis [get_ports scan_en]
+release_scan_enable
 
 # ----------------------------------------------------------------------
 #  Netlist queries
@@ -56,14 +59,14 @@ puts "cts: [dict size $port_registers] port registers"
 #  Clock tree
 # ----------------------------------------------------------------------
 
-# Leaf clusters of 50 um (the builder's choice) routed up to 100 ps
-# slower than the estimate, so clusters are kept to 30 um, and the
-# gates, which the builder treats as macros, to 80 um.
+# Leaf clusters of 30 um and 16 sinks gave clock pins up to 180 ps at
+# TT once routed on M2 and M3, so clusters are kept to 20 um and 12
+# sinks. The gates, which the builder treats as macros, stay at 80 um.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 30 \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 20 \
     -macro_clustering_size 4 \
     -macro_clustering_max_diameter 80 \
     -repair_clock_nets
@@ -76,7 +79,9 @@ sta::worst_slack_cmd max
 # ----------------------------------------------------------------------
 
 split_long_clock_nets 30.0 cts
+split_slow_clock_nets 50.0 15.0 cts
 balance_clock cts 6 8.0 18.0
+delay_early_port_registers 30.0 cts
 detailed_placement
 
 # ----------------------------------------------------------------------
@@ -164,7 +169,8 @@ scan_restitch 8
 # now, so the SDC is read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+tighten_decide_cycle 150
+release_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -187,32 +193,7 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 lassign [register_latencies] latencies means
 
-set summary {}
-
-foreach corner {slow fast} {
-    set values {}
-    dict for {iterm corners} $latencies {
-        lappend values [dict get $corners $corner]
-    }
-    set values [lsort -real $values]
-    lappend summary [format "%-5s latency    mean %6.1f ps, min %6.1f, max %6.1f" \
-        $corner [dict get $means $corner] [lindex $values 0] [lindex $values end]]
-}
-
-foreach corner {slow fast} {
-    set worst 0.0
-    set worst_name ""
-    dict for {name port} $port_registers {
-        set iterm [[$block findInst $name] findITerm CLK]
-        if {![dict exists $latencies $iterm]} continue
-        set offset [expr {[dict get $latencies $iterm $corner] - [dict get $means $corner]}]
-        if {abs($offset) > abs($worst)} {
-            set worst $offset
-            set worst_name "$name ($port)"
-        }
-    }
-    lappend summary [format "%-5s port registers %+6.1f ps from the mean at %s" $corner $worst $worst_name]
-}
+set summary [clock_tree_figures cts]
 
 set index 0
 dict for {key pins} $macro_pins {

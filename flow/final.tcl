@@ -64,6 +64,11 @@ lappend summary [format "fast  hold  WNS %7.1f ps at the macro inputs" \
     [get_property [lindex $macro_paths 0] slack]]
 report_checks -path_delay min -corner fast -to $macro_inputs -digits 1 > $reports/final_macro_hold.rpt
 
+# Tree figures on the extracted parasitics
+source flow/clock_balance.tcl
+proc refresh_parasitics {} {}
+lappend summary {*}[clock_tree_figures droute]
+
 set file [open $reports/final_summary.rpt w]
 puts $file [join $summary \n]
 close $file

@@ -20,6 +20,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Swapped ahead of placement so that the placer sees the scan flop size
 swap_scan_flops
 global_connect
+tighten_decide_cycle 150
 
 # ----------------------------------------------------------------------
 #  Global placement
@@ -37,8 +38,9 @@ estimate_parasitics -placement
 # Scan enable stays free while buffering and repairing: buffer_ports
 # passes over an input under case analysis, and repair_design leaves a
 # constant net unbuffered. Functional mode is restored for the reports.
-unset_case_analysis [get_ports scan_en]
+release_scan_enable
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+build_scan_enable_tree
 repair_design
 global_connect
 

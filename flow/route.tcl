@@ -17,10 +17,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 #  Constraints after the tree
 # ----------------------------------------------------------------------
 
+# The port delays refer to the register nearest the mean clock arrival,
+# which is picked when the SDC is read, so the router's parasitics are
+# loaded first.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
+tighten_decide_cycle 150
+set_propagated_clock [all_clocks]
 
 proc timing_line {label} {
     set line [format "%-14s setup SS %7.1f ps (TNS %9.1f), hold FF %7.1f ps (TNS %9.1f)" $label \
@@ -38,7 +42,7 @@ timing_line "global route"
 
 # The scan enable stays free, so that repair sees the shift paths, and
 # each repair is followed by legalization and an incremental route.
-unset_case_analysis [get_ports scan_en]
+release_scan_enable
 
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
@@ -48,7 +52,9 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 timing_line "repair design"
 
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Detailed routing took about 17 ps of setup and 5 ps of hold from the
+# global-route figures (closure-1), so both repairs aim above that.
+repair_timing -setup -setup_margin 25 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -56,7 +62,7 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 timing_line "repair setup"
 
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -74,6 +80,11 @@ write_db $build/route.odb
 
 set_case_analysis 0 [get_ports scan_en]
 timing_line "functional"
+
+# Tree figures on the router's parasitics, which are loaded already
+source flow/clock_balance.tcl
+proc refresh_parasitics {} {}
+lappend summary {*}[clock_tree_figures groute]
 
 set file [open $reports/route_summary.rpt w]
 puts $file [join $summary \n]

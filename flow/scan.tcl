@@ -250,3 +250,77 @@ proc remove_dangling_tie {net} {
         odb::dbNet_destroy $net
     }
 }
+
+# ----------------------------------------------------------------------
+#  Scan enable tree
+# ----------------------------------------------------------------------
+
+# Left to repair_design, the enable became a chain of 17 large buffers
+# (6.5 ns at SS). It is built here as a tree instead: one buffer for
+# each 15 um bin of enable pins, one for each 75 um region of those, and
+# the port buffer at the root. repair_design then adds repeaters on the
+# long region nets where slew or capacitance needs them.
+proc cluster_loads {iterms bin} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set bins {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend bins [list [expr {int($x / ($bin * $dbu))}] [expr {int($y / ($bin * $dbu))}]] $iterm
+    }
+    return [dict values $bins]
+}
+
+proc drive_loads {net loads master name} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set branch [odb::dbNet_create $::block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
+proc build_scan_enable_tree {} {
+    set port_net [[$::block findBTerm scan_en] getNet]
+    set root ""
+    foreach iterm [$port_net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set root [$iterm getInst]
+        }
+    }
+    if {$root eq "" || [llength [$port_net getITerms]] != 1} {
+        error "scan_en has no single port buffer"
+    }
+    $root swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set net [[$root findITerm Y] getNet]
+
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    set leaves {}
+    set index 0
+    foreach loads [cluster_loads $pins 15.0] {
+        lappend leaves [drive_loads $net $loads BUFx6f_ASAP7_75t_L scan_enable_leaf_$index]
+        incr index
+    }
+    set regions 0
+    foreach loads [cluster_loads $leaves 75.0] {
+        drive_loads $net $loads BUFx12f_ASAP7_75t_L scan_enable_region_$regions
+        incr regions
+    }
+    puts "scan: enable tree of [llength $pins] pins, $index leaf and $regions region buffers"
+}

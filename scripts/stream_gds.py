@@ -29,9 +29,9 @@ design = globals().get("design_name", "dwm_top")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 macros   = ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_256x34"]
 lefs     = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-lefs    += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in "LR"]
+lefs    += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
 lefs    += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
-gds      = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in "LR"]
+gds      = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
 gds     += [os.path.join(platform, "gds", f"{macro}.gds") for macro in macros
             if os.path.exists(os.path.join(platform, "gds", f"{macro}.gds"))]
 

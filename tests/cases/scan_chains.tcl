@@ -16,11 +16,12 @@ set block [ord::get_db_block]
 write_verilog -remove_cells {FILLER* DECAP*} $work/netlist.v
 
 # The platform has simulation models of the RVT cells only. Every LVT
-# master in use gets a module of the same ports around its RVT twin.
+# and SLVT master in use gets a module of the same ports around its RVT
+# twin.
 set masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match *_ASAP7_75t_L [$master getName]]} {
+    if {[regexp {_ASAP7_75t_(L|SL)$} [$master getName]]} {
         dict set masters [$master getName] $master
     }
 }
@@ -41,7 +42,7 @@ dict for {name master} $masters {
         foreach port $ports {
             lappend pins ".${port}($port)"
         }
-        puts $shim "  [regsub {_L$} $name _R] rvt ([join $pins {, }]);"
+        puts $shim "  [regsub {_S?L$} $name _R] rvt ([join $pins {, }]);"
     }
     puts $shim "endmodule\n"
 }
