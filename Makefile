@@ -151,7 +151,8 @@ signoff: $(BUILD)/final.odb gds views
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) -j 8 --record --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	SCAN_WORK=$(BUILD)/scan tests/scan_shift.sh $(BUILD)/final.odb 2>&1 | tee $(BUILD)/logs/scan_shift.log || status=1; \
 	tests/four_state.sh 2>&1 | tee $(BUILD)/logs/four_state.log || status=1; \
-	$(MAKE) --no-print-directory own-checks BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(BUILD) \
+	    OWN_SPEF_SLOW=$(BUILD)/signoff/parasitics/SS.spef OWN_SPEF_FAST=$(BUILD)/signoff/parasitics/FF.spef || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

@@ -8,6 +8,8 @@ OWN_TIMEOUT      ?= 3600
 OWN_SELFTEST     := $(BUILD)/own-checks-selftest
 OWN_OPENROAD     := openroad -no_init -no_splash -exit -threads 4
 OWN_CHECKS       := $(OWN_OPENROAD) scripts/check_targets.tcl
+OWN_SPEF_SLOW    ?= $(BUILD)/final.spef
+OWN_SPEF_FAST    ?= $(BUILD)/final.spef
 
 .PHONY: own-checks own-checks-selftest own-checks-bad-db
 
@@ -22,6 +24,7 @@ own-checks:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@rm -f $(BUILD)/reports/own_checks.rpt
 	set -o pipefail; BUILD=$(BUILD) OWN_CHECKS_INPUT=$(OWN_CHECKS_INPUT) \
+	    SPEF_SLOW=$(OWN_SPEF_SLOW) SPEF_FAST=$(OWN_SPEF_FAST) \
 	    timeout $(OWN_TIMEOUT) $(OWN_CHECKS) 2>&1 | tee $(BUILD)/logs/own_checks.log
 	@grep -qx 'own checks: 7 passed, 0 failed' $(BUILD)/reports/own_checks.rpt
 
