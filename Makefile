@@ -132,6 +132,7 @@ ci:
 	tests/crc_kat.sh
 	tests/four_state.sh
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-bench ECO_CHECKS=lock,design,bench
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check
