@@ -21,3 +21,7 @@ signoff-1,1f99ef0 (flow) and 8dd08ac (configuration),final,-61.4,-0.976,-5.4,,1,
 closure-1,8dd08ac,final,-7.1,-0.008,-0.1,,1,23534,closure-1.rst
 closure-2,1d09fae,closure (stopped with DRT-1231),,,,,,,closure-2.rst
 closure-3,c9e1295,closure (stopped with DRT-1231),,,,,,,closure-2.rst
+closure-4,closure.tcl of b8c6e95 before its register and margin change on the droute database of route-2,final (flow extraction),-12.5,-0.0125,-7.2,,1,,closure-4.rst
+tree-1,ff5db6f with the tree edits of b8c6e95,route (global-route parasitics),-35.0,-0.310,-1.2,95,,,tree-1.rst
+tree-2,ff5db6f with the tree edits of b8c6e95,route (global-route parasitics),0.4,0,10.6,85,,,tree-1.rst
+decide-1,ff5db6f with the SLVT and decide edits of b8c6e95,cts (850 ps decide target),9.1,0,2.1,,,,tree-1.rst
