@@ -665,7 +665,10 @@ Ingest port     Outside 400, input buffer and wire 35, setup 25,                
 
 The F+3 read keeps 390 ps of slack before the macro clock offset and about
 460 ps with it. The decide cycle keeps 420 ps, and rev A must keep at least
-150 ps there at the slow corner for the rev B change. The port budgets are
+150 ps there at the slow corner for the rev B change. Placement and every
+repair step therefore hold the decide registers to 850 ps, and repair may use
+SLVT cells within the 25% limit. The sign-off constraints time them at the
+full period, and the project's own check reads the slack there. The port budgets are
 given in Ponderosa-DWM integration notes, Port timing.
 
 9.2 Throughput and window depth
