@@ -25,3 +25,4 @@ closure-4,closure.tcl of b8c6e95 before its register and margin change on the dr
 tree-1,ff5db6f with the tree edits of b8c6e95,route (global-route parasitics),-35.0,-0.310,-1.2,95,,,tree-1.rst
 tree-2,ff5db6f with the tree edits of b8c6e95,route (global-route parasitics),0.4,0,10.6,85,,,tree-1.rst
 decide-1,ff5db6f with the SLVT and decide edits of b8c6e95,cts (850 ps decide target),9.1,0,2.1,,,,tree-1.rst
+eco-1,3a3a4c4 patches with the ECO stage on the final database of closure-1,ECO placement and global route (not equivalent),,,,,,,eco-1.rst

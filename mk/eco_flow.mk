@@ -1,0 +1,125 @@
+# ======================================================================
+#  eco_flow.mk               rev B ECO on the routed rev A database
+# ======================================================================
+
+# The main Makefile includes this file at its end. ECO_JSON names the
+# patched RTL copy, as the patch target of mk/eco.mk writes it.
+BUILD        ?= build/flow
+ECO          := $(BUILD)/eco
+ECO_JSON     ?= $(ECO)/design.json
+ECO_BASE     ?= $(BUILD)/final.odb
+ECO_LIMIT    ?= 300
+ECO_SEEDS    ?= 4
+ECO_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+ECO_RESULTS  := $(ECO)/orfs/results/asap7/dwm_top/base
+
+.PHONY: eco eco-synth eco-gds eco-report eco-scan-shift eco-check eco-check-selftest
+
+eco: $(ECO)/final.odb $(ECO)/final.gds eco-report eco-scan-shift eco-check
+
+# ----------------------------------------------------------------------
+#  Synthesis of the patched RTL
+# ----------------------------------------------------------------------
+
+# Same ORFS settings as rev A, in a work folder of its own
+eco-synth: $(ECO)/synth.v
+
+$(ECO)/synth.v: $(ECO_JSON) flow/config.mk constraints/func.sdc
+	@mkdir -p $(ECO)/logs
+	rm -f $(ECO_RESULTS)/1_*
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO)/orfs \
+	    NUM_CORES=4 DESIGN_JSON=$(ECO_JSON) "DONT_USE_CELLS=$(DONT_USE)" \
+	    $(ECO_RESULTS)/1_2_yosys.v 2>&1 | tee $(ECO)/logs/synth.log
+	cp $(ECO_RESULTS)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------
+#  Patch, placement and incremental route
+# ----------------------------------------------------------------------
+
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/eco_patch.tcl flow/eco_timing.tcl constraints/func.sdc
+
+# The rev A database is no prerequisite, to keep this target from
+# rebuilding the flow. A missing one stops it instead.
+$(ECO)/final.odb: $(ECO)/synth.v $(ECO_SCRIPTS)
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@test -s $(ECO_BASE) || { echo "$(ECO_BASE) missing, run the flow first"; exit 1; }
+	rm -f $@
+	BUILD=$(BUILD) ECO_BASE=$(ECO_BASE) ECO_SEEDS=$(ECO_SEEDS) $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log
+	test -s $@
+
+$(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
+	test -s $@
+
+# ----------------------------------------------------------------------
+#  GDS stream and timing report
+# ----------------------------------------------------------------------
+
+eco-gds: $(ECO)/final.gds
+
+# The same stream as mk/views.mk, from the ECO's DEF
+$(ECO)/final.gds: $(ECO)/final.def scripts/stream_gds.py
+	rm -f $@ $(@:.gds=.part.gds)
+	klayout -zz -rd in_def=$< -rd out_file=$(@:.gds=.part.gds) \
+	    -r scripts/stream_gds.py 2>&1 | tee $(ECO)/logs/gds.log
+	test -s $(@:.gds=.part.gds)
+	mv $(@:.gds=.part.gds) $@
+
+$(ECO)/reports/eco_timing.rpt: $(ECO)/final.odb flow/eco_report.tcl flow/eco_timing.tcl
+	rm -f $@
+	BUILD=$(BUILD) $(ECO_OPENROAD) flow/eco_report.tcl 2>&1 | tee $(ECO)/logs/eco_report.log
+	test -s $@
+
+eco-report: $(ECO)/reports/eco_timing.rpt
+
+# Every chain of the patched database, new flops included
+eco-scan-shift:
+	@test -s $(ECO)/final.odb || { echo "$(ECO)/final.odb missing"; exit 1; }
+	SCAN_WORK=$(ECO)/scan tests/scan_shift.sh $(ECO)/final.odb 2>&1 | tee $(ECO)/logs/scan_shift.log
+
+# ----------------------------------------------------------------------
+#  Own check and its self-test
+# ----------------------------------------------------------------------
+
+# The databases are no prerequisites, so that the check never starts
+# the flow. A missing one fails it.
+ECO_INPUT ?= $(ECO)/final.odb
+ECO_CHECK  = $(ECO_OPENROAD) scripts/check_eco.tcl
+
+eco-check:
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	rm -f $(ECO)/reports/eco_check.rpt
+	ECO_CHECK_BASE=$(ECO_BASE) ECO_CHECK_ECO=$(ECO_INPUT) ECO_LIMIT=$(ECO_LIMIT) \
+	    ECO_CHECK_REPORT=$(ECO)/reports/eco_check.rpt $(ECO_CHECK) 2>&1 | tee $(ECO)/logs/eco_check.log
+	grep -qx 'eco check: PASS, 0 failed' $(ECO)/reports/eco_check.rpt
+
+# Each case must fail on its own item, so that a crash does not count.
+# Arguments: case, item, environment.
+define eco_case
+.PHONY: eco-check-case-$(1)
+eco-check-case-$(1):
+	@mkdir -p $(ECO)/selftest
+	@rm -f $(ECO)/selftest/$(1).rpt
+	@if env ECO_CHECK_BASE=$(ECO_BASE) ECO_CHECK_ECO=$(ECO_INPUT) $(3) \
+	        ECO_CHECK_REPORT=$(ECO)/selftest/$(1).rpt $(ECO_CHECK) > $(ECO)/selftest/$(1).log 2>&1; then \
+	    echo "eco-check self-test $(1): the check passed"; exit 1; \
+	fi
+	@grep -q '^FAIL $(2) ' $(ECO)/selftest/$(1).rpt \
+	    || { echo "eco-check self-test $(1): no FAIL $(2)"; exit 1; }
+	@echo "eco-check self-test $(1): FAIL $(2) seen"
+endef
+
+$(ECO)/selftest/clock_moved.odb: tests/cases/eco_check_mutate.tcl
+	@mkdir -p $(ECO)/selftest
+	ECO_MUTATE_INPUT=$(ECO_INPUT) ECO_MUTATE_OUTPUT=$@ \
+	    $(ECO_OPENROAD) tests/cases/eco_check_mutate.tcl 2>&1 | tail -2
+	test -s $@
+
+$(eval $(call eco_case,limit,size,ECO_LIMIT=0))
+$(eval $(call eco_case,clock,clock_tree,ECO_CHECK_ECO=$(ECO)/selftest/clock_moved.odb))
+$(eval $(call eco_case,missing,input,ECO_CHECK_ECO=$(ECO)/selftest/none.odb))
+
+eco-check-case-clock: $(ECO)/selftest/clock_moved.odb
+
+eco-check-selftest: eco-check-case-limit eco-check-case-clock eco-check-case-missing
+	@echo "eco-check self-test: every case failed as expected"
