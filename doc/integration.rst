@@ -5,8 +5,8 @@ Ponderosa-DWM integration notes
 Ponderosa-DWM (``dwm_top``) is the inline deduplicating write-mirror engine of
 one array controller. It sits between the write cache, the link to the
 partner controller (through the PCIe Gen5 x8 non-transparent bridge), the
-metadata engine and the host completion path. It is one hard block of about
-286 x 144 um in ASAP7, with its wide buses on the south edge, which abuts the
+metadata engine and the host completion path. It is one hard block of
+292.46 x 147.42 um in ASAP7, with its wide buses on the south edge, which abuts the
 controller's data spine. The port behaviour is given in Ponderosa-DWM
 interface, and the internal design in Ponderosa-DWM specification.
 
@@ -166,3 +166,51 @@ The block has eight scan chains with their ports on the north edge.
 data inverts at every stage along a chain. In shift mode ``scan_en`` is 1 and
 both clocks run at 100 MHz. ``scan_en`` also opens every clock gate, so no
 test-mode pin is needed.
+
+The chain lengths after the restitch by clock leaf are given in the
+following table. The four flops of the two reset synchronizers are left out
+of the chains, because a chain must not drive a synchronizer's first stage
+and the reset path must not depend on the shift data.
+
+=========  =========  ======
+Chain      Clock      Flops
+=========  =========  ======
+0 to 5     ``clk``    1,140
+6          ``clk``    1,134
+7          ``apb_clk``  172
+=========  =========  ======
+
+
+9 Revisions
+===========
+
+Two revisions share the ports, pins, outline and macros. Rev A is the base
+design. Rev B adds the acknowledgment rule of Ponderosa-DWM interface,
+section 15, behind ``CTRL.ACK_RULE`` (bit 1, reset value 1). Software tells
+them apart by ID, which reads 0x4457_4D0A in rev A and 0x4457_4D0B in rev B.
+With ``ACK_RULE`` cleared, rev B behaves as rev A at every port. Rev B is
+built from rev A's routed database by the ECO stage, so it is to be
+instantiated once it has passed sign-off. Until then rev A is the revision
+to instantiate.
+
+
+10 Views
+========
+
+``make views`` writes the hand-off views of rev A under ``build/flow/views``
+and ``make gds`` the layout, as listed in the following table. The platform
+has one set of extraction rules, so one SPEF serves both corners.
+
+=============================  =============================================
+File                           Content
+=============================  =============================================
+``final.gds``                  Layout, streamed with the cell and macro GDS
+``views/dwm_top.lef``          Abstract with pins and blockages
+``views/dwm_top.v``            Netlist
+``views/dwm_top_pg.v``         Netlist with supply connections
+``views/dwm_top_slow.lib``     Timing model at SS
+``views/dwm_top_fast.lib``     Timing model at FF
+``views/dwm_top.spef``         Parasitics of the routed block
+``views/dwm_top.sdc``          Functional-mode constraints as read by the flow
+``constraints/shift.sdc``      Scan shift mode
+=============================  =============================================
