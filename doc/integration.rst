@@ -172,13 +172,13 @@ following table. The four flops of the two reset synchronizers are left out
 of the chains, because a chain must not drive a synchronizer's first stage
 and the reset path must not depend on the shift data.
 
-=========  =========  ======
-Chain      Clock      Flops
-=========  =========  ======
-0 to 5     ``clk``    1,140
-6          ``clk``    1,134
+=========  ===========  ======
+Chain      Clock        Flops
+=========  ===========  ======
+0 to 5     ``clk``      1,140
+6          ``clk``      1,134
 7          ``apb_clk``  172
-=========  =========  ======
+=========  ===========  ======
 
 
 9 Revisions
