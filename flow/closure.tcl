@@ -66,12 +66,12 @@ global_route -start_incremental
 # routed again and the clock arrivals shift. In closure-4 that cost 23 ps
 # of setup and 17 ps of hold after the reroute. Registers therefore keep
 # their size here, and the margins cover what the reroute still takes.
-set registers [all_registers -cells]
-set_dont_touch $registers
+# The scan flops are barred as masters rather than set dont_touch, which
+# stops repair_design from buffering their nets (RSZ-3006).
+set_dont_use {SDFH*}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-unset_dont_touch $registers
 timing_line "repaired"
 
 # ----------------------------------------------------------------------
