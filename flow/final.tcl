@@ -17,7 +17,7 @@ set reports $build/reports
 # Decaps first, from the largest, then plain fillers close the gaps.
 set fill_cells {}
 foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    foreach vt {R L} {
+    foreach vt {R L SL} {
         lappend fill_cells ${base}_ASAP7_75t_$vt
     }
 }
