@@ -148,44 +148,26 @@ destroy_wires $touched
 puts "closure: [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion
 
-# A pin that still has no access point stops the router. The nets of its
-# cell lose their wires too and the route starts again, up to three
-# times, before every signal wire is removed and routed from the guides.
-proc route_detail {} {
-    detailed_route \
-        -droute_end_iter 64 \
-        -or_seed 42 \
-        -output_drc $::reports/closure_drc.rpt \
-        -verbose 1
-}
+# A route that stops (DRT-1231, a pin without an access point) leaves the
+# router's state unusable in this session: in the first whole run a second
+# route from the guides kept 2,780 violations through 64 iterations. The
+# stage therefore stops, and the next attempt starts from a new session.
+detailed_route \
+    -droute_end_iter 64 \
+    -or_seed 42 \
+    -output_drc $reports/closure_drc.rpt \
+    -verbose 1
 
-set routed 0
-for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-    set route_log ""
-    if {![catch {tee -variable route_log route_detail} message]} {
-        set routed 1
-        break
-    }
-    set stuck {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-        set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL"} {
-            lappend stuck $inst
-        }
-    }
-    puts "closure: route attempt $attempt stopped ($message), [llength $stuck] cells without pin access"
-    if {![llength $stuck]} break
-    destroy_wires [signal_nets_of $stuck]
+# The reroute must leave no more markers than the full route did.
+proc marker_count {file} {
+    set stream [open $file]
+    set count [regexp -all {violation type:} [read $stream]]
+    close $stream
+    return $count
 }
-if {!$routed} {
-    puts "closure: every signal wire is removed and routed again from the guides"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    route_detail
+set markers [marker_count $reports/closure_drc.rpt]
+if {$markers > [marker_count $reports/droute_drc.rpt]} {
+    error "closure: $markers router markers after the reroute"
 }
 
 check_antennas -report_file $reports/closure_antennas.rpt
