@@ -61,7 +61,17 @@ Commit fec380e makes the closure stage route once and stop on a router stop
 or on more markers than detailed routing left, so that such a database never
 reaches fill. The pin of the stop belongs to a register that the repair did
 not change; only its scan enable net was rerouted. Why a new or padded
-neighbour left it without access is not found yet.
+neighbour left it without access is not found yet. A rerun of the committed
+stage (fec380e, 8 threads) on the same detail-routed database repeated the
+repair exactly (+16.3 ps, +15.0 ps, 730 cells, 1,565 nets) and stopped on
+the same pin 3 minutes into the route, now with the stage's error:
+
+::
+
+    Error: closure.tcl, 159 DRT-1231
+
+So the stop is repeatable and is the next thing to solve, before any
+timing figure of a closed database can be read.
 
 3 Tree figures
 ==============
@@ -130,5 +140,4 @@ gatesim (22 of 22) and goals (die area 43,115 um2 against 43,200).
 5 Not run
 =========
 
-Rev B was not built or signed off in this run. The closure stage in its
-committed form (fec380e) has not run on this database.
+Rev B was not built or signed off in this run.
