@@ -149,14 +149,25 @@ puts "closure: [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion
 
 # A route that stops (DRT-1231, a pin without an access point) leaves the
-# router's state unusable in this session: in the first whole run a second
-# route from the guides kept 2,780 violations through 64 iterations. The
-# stage therefore stops, and the next attempt starts from a new session.
-detailed_route \
-    -droute_end_iter 64 \
-    -or_seed 42 \
-    -output_drc $reports/closure_drc.rpt \
-    -verbose 1
+# router's state unusable in this session: in signoff-2 a second route
+# from the guides kept 2,780 violations through 64 iterations. The stage
+# then keeps the detail-routed database unchanged, says so in its summary
+# and ends, so that the flow goes on from a clean route.
+if {[catch {
+    detailed_route \
+        -droute_end_iter 64 \
+        -or_seed 42 \
+        -output_drc $reports/closure_drc.rpt \
+        -verbose 1
+} message]} {
+    lappend summary "reroute stopped ($message): the detail-routed database is kept without this repair"
+    set file [open $reports/closure_summary.rpt w]
+    puts $file [join $summary \n]
+    close $file
+    puts "closure: reroute stopped ($message), $input is kept as closure.odb"
+    file copy -force $input $build/closure.odb
+    exit 0
+}
 
 # The reroute must leave no more markers than the full route did.
 proc marker_count {file} {
