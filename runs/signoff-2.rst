@@ -71,7 +71,9 @@ the same pin 3 minutes into the route, now with the stage's error:
     Error: closure.tcl, 159 DRT-1231
 
 So the stop is repeatable and is the next thing to solve, before any
-timing figure of a closed database can be read.
+timing figure of a closed database can be read. Commit 96b0899 makes the
+stage keep the detail-routed database unchanged when its route stops, and
+say so in its summary, which is what signoff-2 did by hand.
 
 3 Tree figures
 ==============

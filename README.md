@@ -36,7 +36,7 @@ The design is not signed off: the whole run ended in SIGNOFF FAIL (24 checks pas
 
 Closed in this run against closure-1: the router marker between the completion macros (two halos between them now), clock pin slew at TT (the tree is estimated with the M2 and M3 wire that its leaves are routed on, and far leaves get their own buffer), shift-mode hold on scan_in[7] and scan_en (repair sees the shift delays, and scan_en is a tree of about 0.5 ns instead of a 6.5 ns chain), and the crossing row for the chain 7 scan ports (now timed against apb_clk). Open, each with its cause in runs/signoff-2.rst: setup at SS on lane 1 hash paths, where the port registers that launch them are clocked about 90 ps after the hash registers that capture them; one macro input 2.8 ps short of hold; one port register 1.4 ps over the port skew limit; slew violations at SS on data nets that the closure repair would have fixed; the register latency spread (own bar 100 ps); and the decide-cycle margin.
 
-Other weaknesses that are known: the closure stage stops on a pin without an access point (DRT-1231) in its incremental reroute, repeatably on the signoff-2 database, so `make` does not reach a final database until that is solved; the tree balance is made on the placement estimate and grows by about 45 ps on the router's parasitics; the bench accepts a reference to an entry evicted up to nine decisions earlier, the largest distance that the pipeline allows; the bench's rule for taking CRC_ERROR counts only frames already sent, while the interface counts every decided frame; the errored-range flag of the completion unit relies on CRC_ERROR being taken only for an outstanding frame; the control mutant 109 (`access_any` of cache bank 2 stuck at 1) survives, because it only loads an address register in idle cycles, which no output uses.
+Other weaknesses that are known: the closure stage stops on a pin without an access point (DRT-1231) in its incremental reroute, repeatably on the signoff-2 database, and then keeps the detail-routed database without its repair, as signoff-2 did; the tree balance is made on the placement estimate and grows by about 45 ps on the router's parasitics; the bench accepts a reference to an entry evicted up to nine decisions earlier, the largest distance that the pipeline allows; the bench's rule for taking CRC_ERROR counts only frames already sent, while the interface counts every decided frame; the errored-range flag of the completion unit relies on CRC_ERROR being taken only for an outstanding frame; the control mutant 109 (`access_any` of cache bank 2 stuck at 1) survives, because it only loads an address register in idle cycles, which no output uses.
 
 Rev B is not built. Its RTL, model and bench changes are patches in eco/ (`make eco-sources`, `make eco-bench`), and signoff lock, design and bench pass on it. With CTRL.ACK_RULE set, test=stalls fails (its DR-2 step expects a reference) and the collisions runs are not judged, because the model cannot tell a converted hit on an entry being evicted from a miss; those runs use the bit cleared. The ECO stage (`make eco`, runs/eco-1.rst) reaches global routing but its patch is not equivalent (181 registers differ) and adds 463 cells against 300.
 
