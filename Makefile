@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts groute route droute closure final signoff congestion early check scan-shift image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure final signoff congestion early check scan-shift image ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -52,10 +52,11 @@ $(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum)
 $(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
 $(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl constraints/func.sdc,,$(BUILD)/place.sum))
 $(eval $(call stage_sum,groute,flow/setup.tcl flow/groute.tcl,,$(BUILD)/cts.sum))
-$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
+$(eval $(call stage_sum,balance,flow/setup.tcl flow/balance.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/groute.sum))
+$(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/balance.sum))
 $(eval $(call stage_sum,droute,flow/setup.tcl flow/droute.tcl,,$(BUILD)/route.sum))
 $(eval $(call stage_sum,extract,flow/setup.tcl flow/extract.tcl,,$(BUILD)/droute.sum))
-$(eval $(call stage_sum,closure,flow/setup.tcl flow/closure.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/extract.sum))
+$(eval $(call stage_sum,closure,flow/setup.tcl flow/closure.tcl flow/closure_route.tcl flow/closure_route.sh flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/extract.sum))
 $(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/closure.sum))
 
 synth: $(BUILD)/synth.v
@@ -80,6 +81,7 @@ pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 groute:    $(BUILD)/groute.odb
+balance:   $(BUILD)/balance.odb
 route:     $(BUILD)/route.odb
 droute:    $(BUILD)/droute.odb
 closure:   $(BUILD)/closure.odb
@@ -100,7 +102,10 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
 $(BUILD)/groute.odb: $(BUILD)/groute.sum $(BUILD)/cts.odb
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
 
-$(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/groute.odb
+$(BUILD)/balance.odb: $(BUILD)/balance.sum $(BUILD)/groute.odb
+	$(OPENROAD) flow/balance.tcl 2>&1 | tee $(BUILD)/logs/balance.log
+
+$(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/balance.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
 $(BUILD)/droute.odb: $(BUILD)/droute.sum $(BUILD)/route.odb
@@ -111,6 +116,7 @@ $(BUILD)/droute.spef: $(BUILD)/extract.sum $(BUILD)/droute.odb
 
 $(BUILD)/closure.odb: $(BUILD)/closure.sum $(BUILD)/droute.spef
 	$(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
+	flow/closure_route.sh $(OPENROAD)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/closure.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log

@@ -199,7 +199,10 @@ to instantiate.
 
 ``make views`` writes the hand-off views of rev A under ``build/flow/views``
 and ``make gds`` the layout, as listed in the following table. The platform
-has one set of extraction rules, so one SPEF serves both corners.
+has one set of extraction rules, so the SPEF files of the three corners are
+written from one extraction. Each timing model and each mode's constraints
+come from an OpenROAD session of their own, since a session with several
+corners loaded gives the fast model the slow clock-to-output delays.
 
 =============================  =============================================
 File                           Content
@@ -209,8 +212,11 @@ File                           Content
 ``views/dwm_top.v``            Netlist
 ``views/dwm_top_pg.v``         Netlist with supply connections
 ``views/dwm_top_slow.lib``     Timing model at SS
+``views/dwm_top_typ.lib``      Timing model at TT
 ``views/dwm_top_fast.lib``     Timing model at FF
-``views/dwm_top.spef``         Parasitics of the routed block
-``views/dwm_top.sdc``          Functional-mode constraints as read by the flow
-``constraints/shift.sdc``      Scan shift mode
+``views/dwm_top_slow.spef``    Parasitics for SS
+``views/dwm_top_typ.spef``     Parasitics for TT
+``views/dwm_top_fast.spef``    Parasitics for FF
+``views/dwm_top_func.sdc``     Functional mode, as read by the flow
+``views/dwm_top_shift.sdc``    Scan shift mode, as read by the flow
 =============================  =============================================

@@ -198,13 +198,19 @@ proc split_long_clock_nets {limit tag} {
 # its buffer (or at the split buffer above it): an early unit gets a
 # buffer in front, and a late one is hung one level up the tree. A
 # register that shares its net with tree buffers is a unit of its own,
-# and is only ever delayed, since moving it up loads the trunk.
+# and is only ever delayed, since moving it up loads the trunk. At the
+# leaf level, every buffered leaf is a unit, gated or not.
+set clock_unit_level gate
+
 proc clock_unit {iterm} {
     set first [driver_of [$iterm getNet]]
     if {$first eq ""} {
         return ""
     }
     set cursor $first
+    if {$::clock_unit_level eq "leaf" && [string match BUF* [[[$first getInst] getMaster] getName]]} {
+        set cursor ""
+    }
     for {set depth 0} {$depth < 16 && $cursor ne ""} {incr depth} {
         set inst [$cursor getInst]
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -474,4 +480,38 @@ proc delay_early_port_registers {limit tag} {
         }
     }
     puts "clock: $delayed early port registers delayed"
+}
+
+# ----------------------------------------------------------------------
+#  Port registers on the router's parasitics
+# ----------------------------------------------------------------------
+
+# The limit is 50 ps from the mean at every corner, and detailed routing
+# moved a port register by up to 9 ps from its global-route figure
+# (signoff-2). A late one is hung one level up its leaf, an early one
+# gets a buffer at its clock pin.
+proc balance_port_registers {limit tag} {
+    lassign [register_latencies] latencies means
+    set delayed 0
+    set advanced 0
+    dict for {name port} [port_registers] {
+        set iterm [[$::block findInst $name] findITerm CLK]
+        if {![dict exists $latencies $iterm]} continue
+        set late 0.0
+        set early 0.0
+        foreach corner {slow fast} {
+            set offset [expr {[dict get $latencies $iterm $corner] - [dict get $means $corner]}]
+            set late [expr {max($late, $offset)}]
+            set early [expr {min($early, $offset)}]
+        }
+        if {$late > $limit && $early > -$limit} {
+            if {[advance_unit $iterm]} {
+                incr advanced
+            }
+        } elseif {$early < -$limit && $late < $limit} {
+            delay_unit $iterm clock_delay_${tag}_port_$delayed
+            incr delayed
+        }
+    }
+    puts "clock: $advanced late port registers hung higher, $delayed early ones delayed"
 }

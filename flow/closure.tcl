@@ -70,6 +70,28 @@ global_route -start_incremental
 # stops repair_design from buffering their nets (RSZ-3006).
 set_dont_use {SDFH*}
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design left a BUFx3 driving eight loads over 50 um at 342 ps
+# (closure-5), so a buffer that still misses the slew limit is upsized.
+report_check_types -max_slew -violators > $reports/closure_slew.rpt
+set stream [open $reports/closure_slew.rpt]
+set upsized {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} [read $stream]] {
+    if {[catch {sta::sta_to_db_pin [get_pins $pin]} iterm] || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+        error "closure: slew violator $pin not found"
+    }
+    foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} continue
+        set driver [$load getInst]
+        if {[dict exists $upsized [$driver getName]]} continue
+        if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] match vt]} {
+            $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+            dict set upsized [$driver getName] 1
+        }
+    }
+}
+close $stream
+puts "closure: [dict size $upsized] buffers upsized for slew"
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 timing_line "repaired"
@@ -148,45 +170,10 @@ destroy_wires $touched
 puts "closure: [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion
 
-# A route that stops (DRT-1231, a pin without an access point) leaves the
-# router's state unusable in this session: in signoff-2 a second route
-# from the guides kept 2,780 violations through 64 iterations. The stage
-# then keeps the detail-routed database unchanged, says so in its summary
-# and ends, so that the flow goes on from a clean route.
-if {[catch {
-    detailed_route \
-        -droute_end_iter 64 \
-        -or_seed 42 \
-        -output_drc $reports/closure_drc.rpt \
-        -verbose 1
-} message]} {
-    lappend summary "reroute stopped ($message): the detail-routed database is kept without this repair"
-    set file [open $reports/closure_summary.rpt w]
-    puts $file [join $summary \n]
-    close $file
-    puts "closure: reroute stopped ($message), $input is kept as closure.odb"
-    file copy -force $input $build/closure.odb
-    exit 0
-}
-
-# The reroute must leave no more markers than the full route did.
-proc marker_count {file} {
-    set stream [open $file]
-    set count [regexp -all {violation type:} [read $stream]]
-    close $stream
-    return $count
-}
-set markers [marker_count $reports/closure_drc.rpt]
-if {$markers > [marker_count $reports/droute_drc.rpt]} {
-    error "closure: $markers router markers after the reroute"
-}
-
-check_antennas -report_file $reports/closure_antennas.rpt
-if {![design_is_routed]} {
-    error "closure: the design has unrouted nets"
-}
-
-write_db $build/closure.odb
+# The detailed route runs in a session of its own (closure_route.tcl),
+# which reads this database. A route that stops there (DRT-1231) is
+# started again in a new session with the stuck pin's nets unrouted too.
+write_db $build/closure_pre.odb
 
 set file [open $reports/closure_summary.rpt w]
 puts $file [join $summary \n]

@@ -3,7 +3,7 @@
 # ======================================================================
 
 set build $::env(BUILD)
-set input $build/groute.odb
+set input $build/balance.odb
 set corners {slow fast}
 source flow/setup.tcl
 

@@ -32,7 +32,7 @@ if {[llength $corners] > 1} {
 
 set families {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
 foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS fast FF typ TT} $corner]
     set where [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     foreach vt {LVT RVT SLVT} {
         dict for {family suffix} $families {
@@ -55,7 +55,10 @@ if {[file extension $input] eq ".v"} {
 } else {
     read_db $input
 }
-read_sdc constraints/func.sdc
+if {![info exists mode]} {
+    set mode func
+}
+read_sdc constraints/$mode.sdc
 
 # ----------------------------------------------------------------------
 #  Cells and parasitics

@@ -9,7 +9,7 @@ set flow  [file normalize flow]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 file mkdir $views
 
-if {![info exists ::env(VIEW_CORNER)]} {
+if {![info exists ::env(VIEW_CORNER)] && ![info exists ::env(VIEW_MODE)]} {
 
 # ----------------------------------------------------------------------
 #  Netlists and abstract
@@ -27,19 +27,40 @@ if {![info exists ::env(VIEW_CORNER)]} {
 #  Parasitics
 # ----------------------------------------------------------------------
 
+    # The kit has one set of extraction rules, so the SPEF of every corner
+    # comes from the same extraction.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
-    write_spef $views/dwm_top.spef
-    read_spef  $views/dwm_top.spef
+    foreach corner {slow typ fast} {
+        write_spef $views/dwm_top_$corner.spef
+    }
+    read_spef $views/dwm_top_slow.spef
 
 # ----------------------------------------------------------------------
-#  Constraints
+#  Functional constraints
 # ----------------------------------------------------------------------
 
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $views/dwm_top.sdc
+    write_sdc -no_timestamp $views/dwm_top_func.sdc
+
+} elseif {[info exists ::env(VIEW_MODE)]} {
+
+# ----------------------------------------------------------------------
+#  Constraints of another mode
+# ----------------------------------------------------------------------
+
+    # A session of its own, since constraints read later add to the
+    # functional ones rather than replace them.
+    set corners {slow}
+    set mode $::env(VIEW_MODE)
+    source $flow/setup.tcl
+    read_spef $views/dwm_top_slow.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views/dwm_top_$mode.sdc
 
 } else {
 
@@ -73,7 +94,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
     cd $work
 
     source $flow/setup.tcl
-    read_spef $views/dwm_top.spef
+    read_spef $views/dwm_top_$corners.spef
 
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc

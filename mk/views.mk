@@ -6,9 +6,10 @@
 # this file at its end. The recipes rely on its pipefail shell flag.
 BUILD       ?= build/flow
 VIEWS       := $(BUILD)/views
-VIEW_FILES  := $(addprefix $(VIEWS)/dwm_top,.v _pg.v .lef .sdc .spef)
-VIEW_LIBS   := $(VIEWS)/dwm_top_slow.lib $(VIEWS)/dwm_top_fast.lib
-VIEW_INPUTS := $(BUILD)/final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc
+VIEW_FILES  := $(addprefix $(VIEWS)/dwm_top,.v _pg.v .lef _func.sdc _slow.spef _typ.spef _fast.spef)
+VIEW_MODES  := $(VIEWS)/dwm_top_shift.sdc
+VIEW_LIBS   := $(VIEWS)/dwm_top_slow.lib $(VIEWS)/dwm_top_typ.lib $(VIEWS)/dwm_top_fast.lib
+VIEW_INPUTS := $(BUILD)/final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: gds views
 
@@ -36,7 +37,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
 #  Hand-off views
 # ----------------------------------------------------------------------
 
-views: $(VIEW_FILES) $(VIEW_LIBS)
+views: $(VIEW_FILES) $(VIEW_MODES) $(VIEW_LIBS)
 
 # A failed run removes what it wrote, so the next make starts again.
 $(VIEW_FILES) &: $(VIEW_INPUTS)
@@ -46,11 +47,19 @@ $(VIEW_FILES) &: $(VIEW_INPUTS)
 	for file in $(VIEW_FILES); do \
 	    test -s $$file || { echo "$$file missing or empty"; rm -f $(VIEW_FILES); exit 1; }; \
 	done
-	grep -q '^\*D_NET' $(VIEWS)/dwm_top.spef || { echo "no extracted nets in dwm_top.spef"; rm -f $(VIEW_FILES); exit 1; }
+	for corner in slow typ fast; do \
+	    grep -q '^\*D_NET' $(VIEWS)/dwm_top_$$corner.spef || { echo "no extracted nets in dwm_top_$$corner.spef"; rm -f $(VIEW_FILES); exit 1; }; \
+	done
 
 # One session for each corner, after the SPEF
-$(VIEWS)/dwm_top_%.lib: $(VIEWS)/dwm_top.spef $(VIEW_INPUTS)
+$(VIEWS)/dwm_top_%.lib: $(VIEWS)/dwm_top_%.spef $(VIEW_INPUTS)
 	rm -f $@
 	{ VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; } || { rm -f $@; exit 1; }
 	test -s $@
 	grep -q 'cell *( *"\?dwm_top"\? *)' $@ || { echo "no dwm_top cell in $@"; rm -f $@; exit 1; }
+
+# One session for each further mode
+$(VIEWS)/dwm_top_%.sdc: $(VIEWS)/dwm_top_slow.spef $(VIEW_INPUTS)
+	rm -f $@
+	{ VIEW_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; } || { rm -f $@; exit 1; }
+	test -s $@

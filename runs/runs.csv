@@ -27,3 +27,6 @@ tree-2,ff5db6f with the tree edits of b8c6e95,route (global-route parasitics),0.
 decide-1,ff5db6f with the SLVT and decide edits of b8c6e95,cts (850 ps decide target),9.1,0,2.1,,,,tree-1.rst
 eco-1,3a3a4c4 patches with the ECO stage on the final database of closure-1,ECO placement and global route (not equivalent),,,,,,,eco-1.rst
 signoff-2,ac75176 resumed at dec4ebd and fc52e47 (droute database without closure),final,-34.2,-0.461,-2.8,81,0,,signoff-2.rst
+closure-5,cefdae9 with the closure retry of this commit on the droute database of signoff-2,closure (flow extraction),9.6,0,8.3,,0,,closure-5.rst
+balance-1 gr1,cefdae9 with the balance stage (groups only) on the groute database of signoff-2,route (global-route parasitics),3.3,0,11.3,,,,balance-1.rst
+balance-1 gr2,cefdae9 with the balance stage (groups and leaves) on the groute database of signoff-2,route (global-route parasitics),0.2,0,11.4,,,,balance-1.rst
