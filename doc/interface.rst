@@ -659,5 +659,13 @@ reference frame.
 A lookup that read an entry before an older miss replaced it (section 13) is
 judged on the number of that entry. When it is sent in full nothing is
 inserted, while a lookup that read after the write inserts its own entry.
-Both show the same data frame at the ports, so only later decisions on that
-set tell them apart.
+Both show the same data frame at the ports, so only later decisions in that
+bank tell them apart (the insert may also move the bank's pointer).
+
+The lookup reads the old entry only if it registers its bank address before
+the insert registers its write address. A lookup registers its address in
+cycle F+1 or later. An insert registers its write address 3 cycles after the
+later of its decision and the write of the insert ahead of it in the same
+bank, and one cycle later for each lookup that registers an address in that
+bank first. With at most three inserts ahead and nine lookups behind the miss,
+the write address is registered by cycle D+21.

@@ -86,7 +86,37 @@
      settle();
      check_registers();
    endtask
-@@ -2028,6 +2038,7 @@
+@@ -1766,6 +1776,10 @@
+       if (model.pending.size() != 2 || model.pending[0].lane != 1 || model.pending[1].lane != 0
+           || model.pending[1].last_edge != model.pending[0].last_edge + 1)
+         fail("DR-2 setup not reached: the pair did not finish one cycle apart, lane 1 first");
++      if (ctrl_ack_rule) begin
++        held_pair_rule(round, twin);
++        continue;
++      end
+       partner_send_credit(round == 0 ? 18 : 17);
+       cycles(40);
+       if (round == 1)
+@@ -1860,10 +1874,14 @@
+       end
+       if (next_rc_index != 7)
+         fail($sformatf("entry 1: %0d decisions before the credit of the repeat, expected 7", next_rc_index));
+-      partner_send_credit(1);
+-      cycles(40);
+-      if (next_rc_index != 8 || model.decided[7].kind != KIND_REF)
+-        fail("entry 1: the repeat did not decide as a reference on its one credit");
++      if (ctrl_ack_rule) begin
++        held_repeat_rule();
++      end else begin
++        partner_send_credit(1);
++        cycles(40);
++        if (next_rc_index != 8 || model.decided[7].kind != KIND_REF)
++          fail("entry 1: the repeat did not decide as a reference on its one credit");
++      end
+       partner_hold_credits = 0;
+       partner_send_credit(200);
+       drain(6000);
+@@ -2028,6 +2046,7 @@
          apb_expect(ADDR_ID, ID_VALUE, "ID right after APB reset", 1);
        end
      join
@@ -94,7 +124,7 @@
      wait_up(3000);
      drain(3000);
  
-@@ -2048,7 +2059,7 @@
+@@ -2048,7 +2067,7 @@
      traffic_burst(20);
      cycles(300);
      apb_reset_pulse(4);
@@ -103,7 +133,7 @@
      drain(8000);
  
      // Both together in mid-traffic, then overlapping
-@@ -2121,7 +2132,7 @@
+@@ -2121,7 +2140,7 @@
        cycles(offset);
        apb_reset_pulse(4);
        ctrl_dedup = 1;
@@ -112,7 +142,7 @@
        settle();
        model.dedup_enable = 1;
        twin = make_block(0, '0);
-@@ -2337,9 +2348,9 @@
+@@ -2337,9 +2356,9 @@
      settle();
      check_registers();
      apb_expect(ADDR_ID | 12'h3,   ID_VALUE, "ID with address bits 1:0 set",   0);
@@ -124,7 +154,7 @@
      for (int k = 0; k < 6; k++) begin
        address = k == 0 ? ADDR_ID : (k == 1 ? ADDR_STATUS : 12'h010 + 12'(4 * (k - 2)));
        apb_access(1, address, 32'hA5A5_5A5A, 0, rdata, error);
-@@ -2453,6 +2464,7 @@
+@@ -2453,6 +2472,7 @@
        "link":       begin watchdog_limit = 100000;  test_link();       end
        "crcerror":   begin watchdog_limit = 100000;  test_crcerror();   end
        "apb":        begin watchdog_limit = 100000;  test_apb();        end
@@ -134,7 +164,7 @@
      cycles(10);
 --- /dev/null
 +++ b/tb/dwm_tb_revb.svh
-@@ -0,0 +1,517 @@
+@@ -0,0 +1,568 @@
 +// ============================================================================
 +// dwm_tb_revb.svh     Rev B state, hooks and tests of the bench
 +// ============================================================================
@@ -151,6 +181,9 @@
 +  bit               tracing;
 +  bit               ctrl_ack_rule;
 +  dwm_model         judged_model;
++  int               forks_before;
++  int               most_states;
++  bit               states_lost;
 +  longint unsigned  trace_link;
 +  longint unsigned  trace_rc;
 +  longint unsigned  trace_cpl;
@@ -186,8 +219,16 @@
 +  always @(negedge clk) begin
 +    judge.record_ack(cycle, link_ack_index);
 +    if (model != judged_model) begin
++      if (judged_model != null)
++        forks_before += judged_model.stale_forks;
 +      judged_model = model;
 +      judge.floor  = 0;
++    end
++    if (model.most_states > most_states)
++      most_states = model.most_states;
++    if (model.lost_states != 0 && !states_lost) begin
++      states_lost = 1;
++      fail($sformatf("model: more than %0d cache states open at once", MAX_STATES));
 +    end
 +  end
 +
@@ -252,9 +293,10 @@
 +  endtask
 +
 +  function automatic void revb_summary();
-+    $display("rev %s: %0d cache matches sent in full, %0d references, %0d verdicts left to the port, %0d doubtful stale misses",
-+             revision_a ? "A" : "B", model.converted_hits, model.ref_frames, judge.either_verdicts,
-+             judge.stale_doubts);
++    $display("rev %s: %0d cache matches sent in full, %0d references, %0d verdicts left to the port",
++             revision_a ? "A" : "B", model.converted_hits, model.ref_frames, judge.either_verdicts);
++    $display("rev %s: %0d data frames that may be converted stale hits, at most %0d cache states open",
++             revision_a ? "A" : "B", forks_before + model.stale_forks, most_states);
 +    if (tracing)
 +      $display("trace link %h rc %h cpl %h", trace_link, trace_rc, trace_cpl);
 +  endfunction
@@ -324,6 +366,45 @@
 +    $display("FIGURE short_reuse_ingest_pct %0d", int'((100 * total_beats) / (2 * SHORT_CYCLES)));
 +    if (converted == 0)
 +      fail("short reuse: no cache match was sent in full");
++  endtask
++
++  // ==========================================================================
++  // Held pair of the stalls test
++  // ==========================================================================
++
++  // With ACK_RULE set the younger of the pair matches the older's miss, as the
++  // older decision of its cycle in round 0 and as a window entry in round 1,
++  // and is sent in full. The older's entry stays, so a copy decided after the
++  // acknowledgment refers to lane 1's frame.
++  task automatic held_pair_rule(int round, data_block twin);
++    partner_send_credit(round == 0 ? 34 : 17);
++    cycles(40);
++    if (round == 1) begin
++      if (next_rc_index != 1)
++        fail("DR-2 with ACK_RULE: the younger decided on the credit of one data frame");
++      partner_send_credit(17);
++    end
++    drain(3000);
++    if (model.next_index != 2 || model.decided[0].kind != KIND_DATA || model.decided[0].segment.lane != 1
++        || model.decided[1].kind != KIND_DATA || !model.decided[1].converted)
++      fail("DR-2 with ACK_RULE: expected lane 1 sent in full and lane 0 sent in full on a match with it");
++    partner_send_credit(1);
++    queue_segment(0, twin, 0);
++    drain(3000);
++    expect_reference(2, 0, handle_of(0), "DR-2 with ACK_RULE, copy after the acknowledgment");
++  endtask
++
++  // With ACK_RULE set the held repeat still matches window entry 1, so it is
++  // sent in full and waits for the credit of a data frame
++  task automatic held_repeat_rule();
++    partner_send_credit(1);
++    cycles(40);
++    if (next_rc_index != 7)
++      fail("entry 1 with ACK_RULE: the repeat decided on one credit");
++    partner_send_credit(16);
++    cycles(40);
++    if (next_rc_index != 8 || model.decided[7].kind != KIND_DATA || !model.decided[7].converted)
++      fail("entry 1 with ACK_RULE: the repeat was not sent in full on a match with window entry 1");
 +  endtask
 +
 +  // ==========================================================================

@@ -7,13 +7,14 @@ import json
 import sys
 from pathlib import Path
 
-# Rev A runs that check references in their own steps keep ACK_RULE cleared
+# ACK_RULE resets to 1, so most runs keep it set. One run of each test
+# that decides references under stress also runs with it cleared.
 RUNS = [
     "+test=workload +seed=1",
-    "+test=collisions +seed=1 +ack_rule=0",
+    "+test=collisions +seed=1",
     "+test=collisions +seed=2 +ack_rule=0",
-    "+test=stalls +seed=1 +ack_rule=0",
-    "+test=wrap +seed=1 +ack_rule=0",
+    "+test=stalls +seed=1",
+    "+test=wrap +seed=1",
     "+test=resets +seed=1",
     "+test=resets +seed=2 +ack_rule=0",
     "+test=link +seed=1",

@@ -12,23 +12,134 @@
  
      function logic [15:0] seq();
        return index[15:0];
-@@ -312,6 +313,7 @@
-     logic [22:0]    tag    [1024][4];
-     logic [23:0]    handle [1024][4];
-     logic [15:0]    seq    [1024][4];
-+    int             origin [1024][4];
-     logic [1:0]     pointer [4];
-     eviction_record evictions [$];
+@@ -308,17 +309,19 @@
+   endclass
  
-@@ -362,6 +364,7 @@
+   class fingerprint_cache;
+-    bit             valid  [1024][4];
+-    logic [22:0]    tag    [1024][4];
+-    logic [23:0]    handle [1024][4];
+-    logic [15:0]    seq    [1024][4];
+-    logic [1:0]     pointer [4];
+-    eviction_record evictions [$];
++    bit              valid  [1024][4];
++    logic [22:0]     tag    [1024][4];
++    logic [23:0]     handle [1024][4];
++    logic [15:0]     seq    [1024][4];
++    int              origin [1024][4];
++    logic [1:0]      pointer [4];
++    eviction_record  evictions [$];
++    longint unsigned digest;
+ 
+     function new();
+-      clear();
+       foreach (pointer[b])
+         pointer[b] = 2'd0;
++      clear();
+     endfunction
+ 
+     // A recovery clear keeps the rotating pointers, a case the specification leaves open
+@@ -326,6 +329,9 @@
+       foreach (valid[r, w])
+         valid[r][w] = 1'b0;
+       evictions.delete();
++      digest = 0;
++      foreach (pointer[b])
++        digest ^= pointer_digest(b);
+     endfunction
+ 
+     function int lookup(int row, logic [22:0] key);
+@@ -347,7 +353,9 @@
+           way = w;
+       if (way < 0) begin
+         way           = int'(pointer[bank]);
++        digest       ^= pointer_digest(bank) ^ entry_digest(row, way);
+         pointer[bank] = pointer[bank] + 2'd1;
++        digest       ^= pointer_digest(bank);
+         gone          = new();
+         gone.row     = row;
+         gone.tag     = tag[row][way];
+@@ -362,6 +370,8 @@
        tag[row][way]    = key;
        handle[row][way] = new_handle;
        seq[row][way]    = new_seq;
 +      origin[row][way] = index;
++      digest          ^= entry_digest(row, way);
        return way;
      endfunction
  
-@@ -382,6 +385,19 @@
+@@ -376,14 +386,116 @@
+           found = evictions[i];
+       return found;
+     endfunction
++
++    // Latest replaced entry of this key that a lookup at index can still read
++    function eviction_record stale_entry(int row, logic [22:0] key, int index);
++      eviction_record found;
++      found = null;
++      foreach (evictions[i])
++        if (evictions[i].row == row && evictions[i].tag == key
++            && index - evictions[i].evictor <= STALE_REACH)
++          found = evictions[i];
++      return found;
++    endfunction
++
++    // ------------------------------------------------------------------------
++    // Copies and comparison
++    // ------------------------------------------------------------------------
++
++    static function longint unsigned mix(longint unsigned value);
++      value = (value ^ (value >> 31)) * 64'h7FB5_D329_728E_A185;
++      value = (value ^ (value >> 27)) * 64'h81DA_DEF4_BC2D_D44D;
++      return value ^ (value >> 33);
++    endfunction
++
++    function longint unsigned entry_digest(int row, int way);
++      return mix(mix({29'd0, 10'(row), 2'(way), tag[row][way]}) ^ {24'd0, handle[row][way], seq[row][way]});
++    endfunction
++
++    function longint unsigned pointer_digest(int bank);
++      return mix({56'h5A5A_5A5A_5A5A_5A, 6'(bank), pointer[bank]});
++    endfunction
++
++    function fingerprint_cache copy();
++      fingerprint_cache twin;
++      twin           = new();
++      twin.valid     = valid;
++      twin.tag       = tag;
++      twin.handle    = handle;
++      twin.seq       = seq;
++      twin.origin    = origin;
++      twin.pointer   = pointer;
++      twin.evictions = evictions;
++      twin.digest    = digest;
++      return twin;
++    endfunction
++
++    // Equal for every later lookup from index on
++    function bit same(fingerprint_cache other, int index);
++      eviction_record mine [$];
++      eviction_record theirs [$];
++      if (digest != other.digest || pointer != other.pointer)
++        return 0;
++      foreach (valid[r, w])
++        if (valid[r][w] != other.valid[r][w]
++            || (valid[r][w] && (tag[r][w] != other.tag[r][w] || handle[r][w] != other.handle[r][w]
++                                || seq[r][w] != other.seq[r][w] || origin[r][w] != other.origin[r][w])))
++          return 0;
++      mine   = evictions.find(gone) with (index - gone.evictor <= STALE_REACH);
++      theirs = other.evictions.find(gone) with (index - gone.evictor <= STALE_REACH);
++      if (mine.size() != theirs.size())
++        return 0;
++      foreach (mine[k])
++        if (mine[k].row != theirs[k].row || mine[k].tag != theirs[k].tag || mine[k].handle != theirs[k].handle
++            || mine[k].seq != theirs[k].seq || mine[k].evictor != theirs[k].evictor)
++          return 0;
++      return 1;
++    endfunction
+   endclass
+ 
+   // ==========================================================================
    // Decide stage
    // ==========================================================================
  
@@ -38,62 +149,262 @@
 +  localparam int RULE_FULL      = 1;
 +  localparam int RULE_EITHER    = 2;
 +
++  // Cache states that the ports have not yet told apart
++  localparam int MAX_STATES = 1024;
++
 +  virtual class decide_rule;
 +    pure virtual function int verdict(decision result, logic [15:0] stored_seq, int origin);
-+    pure virtual function void miss_seen(decision result, fingerprint_cache cache, int row);
++    pure virtual function bit read_before_write(decision result, int evictor);
++    pure virtual function void record_decision(decision result);
 +  endclass
 +
 +  decide_rule rule_hook;
 +
++  // One outcome that a cache state allows, and the state it leaves
++  class outcome;
++    fingerprint_cache state;
++    int               kind;
++    logic [23:0]      ref_handle;
++    logic [15:0]      ref_seq;
++    bit               stale_hit;
++    int               evictor;
++    bit               converted;
++    bit               inserts;
++
++    function new(fingerprint_cache state, int kind);
++      this.state = state;
++      this.kind  = kind;
++      ref_handle = 24'd0;
++      ref_seq    = 16'd0;
++    endfunction
++  endclass
++
    class dwm_model;
      fingerprint_cache cache;
++    fingerprint_cache alternatives [$];
      segment_record    pending [$];
-@@ -394,6 +410,7 @@
+     decision          decided [int];
+     int               next_index;
+@@ -394,12 +506,17 @@
      int               dropped;
      int               crc_errors;
      int               stale_hits;
 +    int               converted_hits;
++    int               stale_forks;
++    int               most_states;
++    int               lost_states;
  
      function new(bit dedup);
        cache          = new();
-@@ -429,7 +446,13 @@
+       next_index     = 0;
+       clear_at_index = -1;
+       dedup_enable   = dedup;
++      most_states    = 1;
+     endfunction
+ 
+     function void segment_done(segment_record segment);
+@@ -410,56 +527,181 @@
+     // final. The hint (kind and referenced handle seen at a port) only picks
+     // between outcomes that both follow the rules, never overrides them.
+     function decision decide_next(int hint_kind, logic [23:0] hint_ref_handle, bit hint_has_ref);
+-      decision        result;
+-      segment_record  segment;
+-      eviction_record stale;
+-      int             row;
+-      int             way;
++      decision       result;
++      segment_record segment;
++      outcome        choices [$];
++      int            row;
+       if (pending.size() == 0)
+         return null;
+       segment = pending.pop_front();
+       result  = new();
+       result.index   = next_index;
+       result.segment = segment;
+-      if (next_index == clear_at_index)
++      if (next_index == clear_at_index) begin
+         cache.clear();
++        foreach (alternatives[k])
++          alternatives[k].clear();
++      end
+       row = segment.block.bank() * 256 + segment.block.set_index();
+ 
+       if (!dedup_enable) begin
          result.kind = KIND_DATA;
        end else begin
-         way = cache.lookup(row, segment.block.tag());
+-        way = cache.lookup(row, segment.block.tag());
 -        if (way >= 0) begin
-+        if (way >= 0 && rule_hook != null
-+            && pick_full(rule_hook.verdict(result, cache.seq[row][way], cache.origin[row][way]),
-+                         hint_kind)) begin
-+          result.kind      = KIND_DATA;
-+          result.converted = 1;
-+          converted_hits++;
-+        end else if (way >= 0) begin
-           result.kind       = KIND_REF;
-           result.ref_handle = cache.handle[row][way];
-           result.ref_seq    = cache.seq[row][way];
-@@ -437,6 +460,9 @@
-           stale = null;
-           if (hint_kind == KIND_REF && hint_has_ref)
-             stale = cache.stale_match(row, segment.block.tag(), hint_ref_handle, next_index);
-+          if (stale != null && rule_hook != null
-+              && rule_hook.verdict(result, stale.seq, stale.evictor) == RULE_FULL)
-+            stale = null;
-           if (stale != null) begin
-             result.kind       = KIND_REF;
-             result.ref_handle = stale.handle;
-@@ -446,6 +472,8 @@
-             stale_hits++;
-           end else begin
-             result.kind = KIND_DATA;
-+            if (rule_hook != null)
-+              rule_hook.miss_seen(result, cache, row);
-             void'(cache.insert(row, segment.block.tag(), segment.handle, next_index[15:0], next_index));
-           end
-         end
-@@ -460,6 +488,10 @@
+-          result.kind       = KIND_REF;
+-          result.ref_handle = cache.handle[row][way];
+-          result.ref_seq    = cache.seq[row][way];
+-        end else begin
+-          stale = null;
+-          if (hint_kind == KIND_REF && hint_has_ref)
+-            stale = cache.stale_match(row, segment.block.tag(), hint_ref_handle, next_index);
+-          if (stale != null) begin
+-            result.kind       = KIND_REF;
+-            result.ref_handle = stale.handle;
+-            result.ref_seq    = stale.seq;
+-            result.stale_hit  = 1;
+-            result.evictor    = stale.evictor;
+-            stale_hits++;
+-          end else begin
+-            result.kind = KIND_DATA;
+-            void'(cache.insert(row, segment.block.tag(), segment.handle, next_index[15:0], next_index));
+-          end
+-        end
++        allowed(cache, result, row, hint_kind, hint_ref_handle, hint_has_ref, choices);
++        foreach (alternatives[k])
++          allowed(alternatives[k], result, row, hint_kind, hint_ref_handle, hint_has_ref, choices);
++        settle(choices, result, row, hint_kind, hint_ref_handle, hint_has_ref);
+       end
+ 
+       if (result.kind == KIND_DATA)
+         data_frames++;
+       else
+         ref_frames++;
++      if (result.converted)
++        converted_hits++;
++      if (result.stale_hit)
++        stale_hits++;
+       decided[next_index] = result;
++      if (rule_hook != null)
++        rule_hook.record_decision(result);
+       next_index++;
++      merge_states();
        return result;
      endfunction
  
++    // ------------------------------------------------------------------------
++    // Outcomes of one cache state
++    // ------------------------------------------------------------------------
++
++    // A lookup that read the set before an older miss replaced the matching
++    // entry can find it, and rev B may then send it in full without an insert.
++    // The ports show the same data frame as for a miss, which inserts, so the
++    // state forks and later decisions on the bank keep the branch they allow.
++    function void allowed(fingerprint_cache state, decision result, int row, int hint_kind,
++                          logic [23:0] hint_ref_handle, bit hint_has_ref, ref outcome choices [$]);
++      outcome         choice;
++      eviction_record stale;
++      int             way;
++      logic [22:0]    key;
++      key = result.segment.block.tag();
++      way = state.lookup(row, key);
++      if (way >= 0) begin
++        if (rule_hook != null
++            && pick_full(rule_hook.verdict(result, state.seq[row][way], state.origin[row][way]), hint_kind)) begin
++          choice           = new(state, KIND_DATA);
++          choice.converted = 1;
++        end else begin
++          choice            = new(state, KIND_REF);
++          choice.ref_handle = state.handle[row][way];
++          choice.ref_seq    = state.seq[row][way];
++        end
++        choices.push_back(choice);
++        return;
++      end
++
++      stale = null;
++      if (hint_kind == KIND_REF && hint_has_ref)
++        stale = state.stale_match(row, key, hint_ref_handle, next_index);
++      if (stale != null && rule_hook != null && rule_hook.verdict(result, stale.seq, stale.evictor) == RULE_FULL)
++        stale = null;
++      if (stale != null) begin
++        choice            = new(state, KIND_REF);
++        choice.ref_handle = stale.handle;
++        choice.ref_seq    = stale.seq;
++        choice.stale_hit  = 1;
++        choice.evictor    = stale.evictor;
++        choices.push_back(choice);
++        return;
++      end
++
++      choice         = new(state, KIND_DATA);
++      choice.inserts = 1;
++      choices.push_back(choice);
++      stale = state.stale_entry(row, key, next_index);
++      if (stale != null && rule_hook != null && hint_kind != KIND_REF
++          && rule_hook.read_before_write(result, stale.evictor)
++          && rule_hook.verdict(result, stale.seq, stale.evictor) != RULE_REFERENCE) begin
++        choice           = new(state.copy(), KIND_DATA);
++        choice.converted = 1;
++        choice.evictor   = stale.evictor;
++        choices.push_back(choice);
++      end
++    endfunction
++
++    function bit agrees(outcome choice, int hint_kind, logic [23:0] hint_ref_handle, bit hint_has_ref);
++      return choice.kind == hint_kind
++             && (choice.kind != KIND_REF || !hint_has_ref || choice.ref_handle == hint_ref_handle);
++    endfunction
++
++    // Keeps the outcomes that agree with the port, else those of the first
++    // state, and carries their states on
++    function void settle(outcome choices [$], decision result, int row, int hint_kind,
++                         logic [23:0] hint_ref_handle, bit hint_has_ref);
++      outcome kept [$];
++      outcome first;
++      int     inserting;
++      first = choices[0];
++      foreach (choices[k])
++        if (agrees(choices[k], hint_kind, hint_ref_handle, hint_has_ref)) begin
++          first = choices[k];
++          break;
++        end
++      inserting = 0;
++      foreach (choices[k])
++        if (choices[k].kind == first.kind && choices[k].ref_handle == first.ref_handle) begin
++          kept.push_back(choices[k]);
++          inserting += choices[k].inserts;
++        end
++      if (inserting != 0 && inserting != kept.size())
++        stale_forks++;
++
++      result.kind       = first.kind;
++      result.ref_handle = first.ref_handle;
++      result.ref_seq    = first.ref_seq;
++      result.stale_hit  = first.stale_hit;
++      result.evictor    = first.evictor;
++      result.converted  = first.converted;
++
++      alternatives.delete();
++      foreach (kept[k]) begin
++        if (kept[k].inserts)
++          void'(kept[k].state.insert(row, result.segment.block.tag(), result.segment.handle,
++                                     next_index[15:0], next_index));
++        if (k == 0)
++          cache = kept[k].state;
++        else
++          alternatives.push_back(kept[k].state);
++      end
++    endfunction
++
++    // Drops states that no later lookup can tell apart, and keeps at most MAX_STATES
++    function void merge_states();
++      fingerprint_cache states [$];
++      bit               known;
++      if (alternatives.size() == 0)
++        return;
++      states.push_back(cache);
++      foreach (alternatives[k]) begin
++        known = 0;
++        foreach (states[j])
++          if (!known && states[j].same(alternatives[k], next_index))
++            known = 1;
++        if (!known)
++          states.push_back(alternatives[k]);
++      end
++      if (states.size() > MAX_STATES) begin
++        lost_states += states.size() - MAX_STATES;
++        states = states[0:MAX_STATES - 1];
++      end
++      if (states.size() > most_states)
++        most_states = states.size();
++      alternatives = states[1:$];
++    endfunction
++
 +    function bit pick_full(int verdict, int hint_kind);
 +      return verdict == RULE_FULL || (verdict == RULE_EITHER && hint_kind == KIND_DATA);
 +    endfunction
@@ -103,7 +414,7 @@
      endfunction
 --- /dev/null
 +++ b/tb/dwm_ack_rule.sv
-@@ -0,0 +1,171 @@
+@@ -0,0 +1,213 @@
 +// ============================================================================
 +// dwm_ack_rule.sv     Rev B acknowledgment rule of the model
 +// ============================================================================
@@ -117,6 +428,18 @@
 +  localparam int DECIDE_AFTER  = 7;
 +  localparam int ACK_TO_RULE   = 3;
 +  localparam int WINDOW_REACH  = 32;
++
++  // An insert registers its write address 3 cycles after its decision D or
++  // after the write of the insert ahead of it in the bank, one cycle later for
++  // every lookup that takes the bank first. At most three inserts wait ahead
++  // and nine lookups start behind a miss before its write, so D+21 at most.
++  localparam int INSERT_CYCLES = 3;
++  localparam int INSERTS_AHEAD = 3;
++  localparam int LOOKUPS_FIRST = 9;
++  localparam int WRITE_REACH   = INSERT_CYCLES * (INSERTS_AHEAD + 1) + LOOKUPS_FIRST;
++
++  // A lookup registers its bank address from F+1 = L+4 on
++  localparam int LOOKUP_AFTER  = 4;
 +
 +  // A CTRL write or an APB reset reaches the core within 60 ns, 100 cycles
 +  // with margin at the bench's period
@@ -141,8 +464,11 @@
 +    bit          rule_at_start;
 +    longint      bound;
 +    longint      floor;
++    longint      latest [HISTORY];
++    longint      last_edge [HISTORY];
++    int          bank [HISTORY];
++    bit          full [HISTORY];
 +    int          either_verdicts;
-+    int          stale_doubts;
 +
 +    function new();
 +      enabled       = 1;
@@ -215,6 +541,50 @@
 +      return 2;
 +    endfunction
 +
++    // Latest cycle, bank and kind of each decision, for the inserts it makes
++    virtual function void record_decision(decision result);
++      longint lo;
++      int     slot;
++      slot            = result.index % HISTORY;
++      lo              = result.segment.last_edge + DECIDE_AFTER;
++      latest[slot]    = bound < lo ? lo : bound;
++      last_edge[slot] = result.segment.last_edge;
++      bank[slot]      = result.segment.block.bank();
++      full[slot]      = result.kind == KIND_DATA;
++    endfunction
++
++    // A lookup reads the replaced entry only when it registers its bank
++    // address before the evicting insert registers its write address. The
++    // write is bounded by the data frames of the bank that may still wait
++    // ahead of it and by the lookups decided between the two.
++    virtual function bit read_before_write(decision result, int evictor);
++      longint write;
++      longint start;
++      int     ahead;
++      int     taken;
++      int     counted;
++      ahead = 0;
++      for (int k = evictor - 1; k >= 0 && k > evictor - 64 && ahead < INSERTS_AHEAD; k--)
++        if (bank[k % HISTORY] == bank[evictor % HISTORY] && full[k % HISTORY]
++            && latest[k % HISTORY] + WRITE_REACH > latest[evictor % HISTORY])
++          ahead++;
++      start   = latest[evictor % HISTORY] + INSERT_CYCLES * (ahead + 1);
++      write   = start;
++      counted = -1;
++      taken   = 0;
++      while (taken != counted) begin
++        counted = taken;
++        taken   = 0;
++        for (int k = evictor + 1; k < result.index; k++)
++          if (bank[k % HISTORY] == bank[evictor % HISTORY] && last_edge[k % HISTORY] + LOOKUP_AFTER <= write)
++            taken++;
++        if (taken > LOOKUPS_FIRST)
++          taken = LOOKUPS_FIRST;
++        write = start + taken;
++      end
++      return result.segment.last_edge + LOOKUP_AFTER < write;
++    endfunction
++
 +    virtual function int verdict(decision result, logic [15:0] stored_seq, int origin);
 +      longint lo;
 +      longint hi;
@@ -254,23 +624,6 @@
 +      if (when_on == RULE_EITHER)
 +        either_verdicts++;
 +      return when_on;
-+    endfunction
-+
-+    // A lookup that read an entry before its eviction was written and
-+    // converted it leaves the cache as it was. The port cannot tell this from
-+    // a miss, which inserts, so the model keeps the insert and notes the case.
-+    virtual function void miss_seen(decision result, fingerprint_cache cache, int row);
-+      if (!enabled)
-+        return;
-+      foreach (cache.evictions[k])
-+        if (cache.evictions[k].row == row && cache.evictions[k].tag == result.segment.block.tag()
-+            && result.index - cache.evictions[k].evictor <= STALE_REACH
-+            && verdict(result, cache.evictions[k].seq, cache.evictions[k].evictor) != RULE_REFERENCE) begin
-+          stale_doubts++;
-+          $display("note: index %0d may have converted a hit on the entry that index %0d replaced",
-+                   result.index, cache.evictions[k].evictor);
-+          return;
-+        end
 +    endfunction
 +  endclass
 +
