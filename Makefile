@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure final signoff congestion early check scan-shift image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish final signoff congestion early check scan-shift image ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -57,7 +57,8 @@ $(eval $(call stage_sum,route,flow/setup.tcl flow/route.tcl flow/clock_balance.t
 $(eval $(call stage_sum,droute,flow/setup.tcl flow/droute.tcl,,$(BUILD)/route.sum))
 $(eval $(call stage_sum,extract,flow/setup.tcl flow/extract.tcl,,$(BUILD)/droute.sum))
 $(eval $(call stage_sum,closure,flow/setup.tcl flow/closure.tcl flow/closure_route.tcl flow/closure_route.sh flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/extract.sum))
-$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/closure.sum))
+$(eval $(call stage_sum,polish,flow/setup.tcl flow/polish.tcl flow/extract.tcl flow/closure_route.tcl flow/closure_route.sh constraints/func.sdc,,$(BUILD)/closure.sum))
+$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/polish.sum))
 
 synth: $(BUILD)/synth.v
 
@@ -85,6 +86,7 @@ balance:   $(BUILD)/balance.odb
 route:     $(BUILD)/route.odb
 droute:    $(BUILD)/droute.odb
 closure:   $(BUILD)/closure.odb
+polish:    $(BUILD)/polish/closure.odb
 final:     $(BUILD)/final.odb
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(BUILD)/synth.v
@@ -118,7 +120,19 @@ $(BUILD)/closure.odb: $(BUILD)/closure.sum $(BUILD)/droute.spef
 	$(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/logs/closure.log
 	flow/closure_route.sh $(OPENROAD)
 
-$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/closure.odb
+# The polish folder reuses extract.tcl and the closure route scripts. Its
+# droute.odb links to the closure database, and the route compares its
+# markers with those of the full route.
+$(BUILD)/polish/closure.odb: $(BUILD)/polish.sum $(BUILD)/closure.odb
+	rm -rf $(BUILD)/polish
+	mkdir -p $(BUILD)/polish/logs $(BUILD)/polish/reports
+	ln -s ../closure.odb $(BUILD)/polish/droute.odb
+	cp $(BUILD)/reports/droute_drc.rpt $(BUILD)/polish/reports/
+	BUILD=$(BUILD)/polish $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/polish/logs/extract.log
+	BUILD=$(BUILD)/polish $(OPENROAD) flow/polish.tcl 2>&1 | tee $(BUILD)/polish/logs/polish.log
+	BUILD=$(BUILD)/polish flow/closure_route.sh $(OPENROAD)
+
+$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/polish/closure.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # ----------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ======================================================================
 
 set build $::env(BUILD)
-set input $build/closure.odb
+set input $build/polish/closure.odb
 set corners {slow fast}
 source flow/setup.tcl
 

@@ -17,7 +17,11 @@ write_verilog -remove_cells {FILLER* DECAP*} $work/netlist.v
 
 # The platform has simulation models of the RVT cells only. Every LVT
 # and SLVT master in use gets a module of the same ports around its RVT
-# twin.
+# twin. The flop models are zero-delay primitives, so a flop clocked
+# through one more tree buffer than its chain neighbour would take the
+# neighbour's new value in the same time step. The outputs of flops and
+# latches therefore get 1 ps of delay, which is less than any clock edge
+# spacing and more than the tree's zero-time buffers.
 set masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -26,6 +30,7 @@ foreach inst [$block getInsts] {
     }
 }
 set shim [open $work/lvt_cells.v w]
+puts $shim "`timescale 1ps/1ps\n"
 dict for {name master} $masters {
     set ports {}
     set directions {}
@@ -35,12 +40,21 @@ dict for {name master} $masters {
         lappend ports [$mterm getName]
         lappend directions "  $direction [$mterm getName];"
     }
+    set sequential [regexp {^(SDF|DFF|DHL|DLL)} $name]
     puts $shim "module $name ([join $ports {, }]);"
     if {[llength $ports] > 0} {
         puts $shim [join $directions "\n"]
         set pins {}
-        foreach port $ports {
-            lappend pins ".${port}($port)"
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set port [$mterm getName]
+            if {$sequential && [$mterm getIoType] eq "OUTPUT"} {
+                puts $shim "  wire ${port}_undelayed;"
+                puts $shim "  assign #1 $port = ${port}_undelayed;"
+                lappend pins ".${port}(${port}_undelayed)"
+            } else {
+                lappend pins ".${port}($port)"
+            }
         }
         puts $shim "  [regsub {_S?L$} $name _R] rvt ([join $pins {, }]);"
     }
