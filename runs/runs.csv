@@ -30,3 +30,5 @@ signoff-2,ac75176 resumed at dec4ebd and fc52e47 (droute database without closur
 closure-5,cefdae9 with the closure retry of this commit on the droute database of signoff-2,closure (flow extraction),9.6,0,8.3,,0,,closure-5.rst
 balance-1 gr1,cefdae9 with the balance stage (groups only) on the groute database of signoff-2,route (global-route parasitics),3.3,0,11.3,,,,balance-1.rst
 balance-1 gr2,cefdae9 with the balance stage (groups and leaves) on the groute database of signoff-2,route (global-route parasitics),0.2,0,11.4,,,,balance-1.rst
+signoff-3,37c7505 (clean checkout; one make signoff without a stop),final,1.1,0,-5.5,,0,,signoff-3.rst
+signoff-4,fa05158 (signoff-3 build folder; polish stage run by hand with the committed scripts),final,1.1,0,7.9,,0,,signoff-4.rst

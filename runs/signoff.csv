@@ -1,15 +1,15 @@
 name,figure,value
 dwm_top,bench_ingest_pct,100
-dwm_top,cell_area_um2,9435.88
+dwm_top,cell_area_um2,9495.08
 dwm_top,core_area_um2,42169.6
 dwm_top,die_area_um2,43115
 dwm_top,excepted_endpoints,25355
 dwm_top,exceptions,15
-dwm_top,hold_slack_ns,-0.002761
+dwm_top,hold_slack_ns,0.00792
 dwm_top,max_delays_ns,7
 dwm_top,period_ns,1
-dwm_top,power_mw,153.049
-dwm_top,setup_slack_ns,-0.034227
+dwm_top,power_mw,153.162
+dwm_top,setup_slack_ns,0.001146
 dwm_top,synth_cells,54841
 dwm_top,timed_endpoints,45503
-dwm_top,wire_length_um,811657
+dwm_top,wire_length_um,808686
