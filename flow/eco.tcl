@@ -5,7 +5,7 @@
 set build $::env(BUILD)
 set eco   $build/eco
 set input [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "$build/final.odb"}]
-set spef  [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build/final.spef"}]
+set spef  [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "[file rootname $input].spef"}]
 set corners {slow fast}
 source flow/setup.tcl
 
@@ -33,7 +33,7 @@ puts "eco: rev A decide cycle: $timing_before"
 #  Cell state before the patch
 # ----------------------------------------------------------------------
 
-# Fill goes first and is placed again at the end, as final.tcl does.
+# Fill goes first and is placed again after the detailed route.
 remove_fillers
 
 proc cell_state {} {
@@ -46,10 +46,13 @@ proc cell_state {} {
 set before [cell_state]
 
 # ----------------------------------------------------------------------
-#  Netlist compare and patch
+#  Netlist compare
 # ----------------------------------------------------------------------
 
 source flow/eco_patch.tcl
+source flow/eco_prove.tcl
+source flow/eco_rule.tcl
+source flow/eco_logic.tcl
 
 eco_read_database
 eco_read_netlist $eco/synth.v
@@ -57,8 +60,7 @@ eco_simulate B
 eco_simulate D
 
 lassign [eco_compare] changed added gone
-set pairs [eco_pair_unnamed $added $gone]
-foreach pair $pairs {
+foreach pair [eco_pair_unnamed $added $gone] {
     puts "eco: unnamed register [lindex $pair 0] is [lindex $pair 1] of the database"
 }
 lassign [eco_compare] changed added gone
@@ -67,35 +69,92 @@ if {[llength $gone]} {
     error "eco: registers missing from the netlist: $gone"
 }
 
-eco_index
-set new_flops [eco_add_flops $added]
+set new_flops [lmap key $added {eco_add_flop $key}]
+
+# ----------------------------------------------------------------------
+#  Loads of the hit flags
+# ----------------------------------------------------------------------
+
+rule_setup
+set moved [rule_choose $eco/prove_rule {11 12}]
+set file [open $reports/eco_moved.txt w]
+puts $file [join $moved \n]
+close $file
+
+# ----------------------------------------------------------------------
+#  New logic
+# ----------------------------------------------------------------------
+
+proc new_flop {pattern} {
+    set found [lsearch -inline -glob $::new_flops $pattern]
+    if {$found eq ""} {
+        error "eco: the netlist has no new register $pattern"
+    }
+    return $found
+}
+
+logic_reset
+set flop_ports {}
 foreach flop $new_flops {
-    set net [eco_build [set Bend($flop/D)]]
+    dict set flop_ports $flop [logic_mirror $flop]
+}
+set readback [logic_readback [new_flop {u_apb.ack_rule$*}]]
+set rule_loads [logic_rule $moved [new_flop {u_cfg.ack_rule$*}]]
+
+file mkdir $eco/logic
+logic_write $eco/logic/eco_logic.v
+logic_synthesize $eco/logic
+set outputs [logic_insert $eco/logic/eco_logic_mapped.v]
+
+dict for {flop port} $flop_ports {
+    set net [dict get $outputs $port]
     dict set Dconn($flop) D $net
     lappend Dloads($net) [list $flop D]
     set Dend($flop/D) $net
 }
-# Sets of fresh patterns that must find no change before the patch
-# stands
-set seeds [expr {[info exists ::env(ECO_SEEDS)] ? $::env(ECO_SEEDS) : 4}]
-set patched [eco_patch_endpoints $seeds]
+foreach item $readback {
+    lassign $item inst port
+    eco_rewire $inst D [dict get $outputs $port]
+}
+foreach load $rule_loads {
+    lassign $load inst pin port
+    eco_rewire $inst $pin [dict get $outputs $port]
+}
 set dead [eco_dead_cells]
+puts "eco: [llength $eco_new_cells] cells new, [llength $eco_rewires] pins rewired, [llength $dead] cells dead"
 
-# A copied cell that a later move left unread is dropped with the dead
-set new_names [lmap cell $eco_new_cells {lindex $cell 0}]
-set dead_new {}
-foreach name $dead {
-    if {[lsearch -exact $new_names $name] >= 0} {
-        lappend dead_new $name
+# ----------------------------------------------------------------------
+#  Checks of the patched model
+# ----------------------------------------------------------------------
+
+# Fresh patterns over the whole design, then a proof of every endpoint
+# that the patch can reach
+foreach seed {21 22 23} {
+    set ::eco_seed $seed
+    array unset ::eco_leaves
+    eco_simulate B
+    eco_simulate D
+    lassign [eco_compare] changed added gone
+    if {[llength $changed] || [llength $added] || [llength $gone]} {
+        error "eco: patterns of seed $seed differ at [concat $changed $added $gone]"
     }
 }
-set eco_new_cells [lmap cell $eco_new_cells {
-    expr {[lsearch -exact $dead_new [lindex $cell 0]] >= 0 ? [continue] : $cell}
-}]
-set dead [lmap name $dead {
-    expr {[lsearch -exact $dead_new $name] >= 0 ? [continue] : $name}
-}]
-puts "eco: [llength $patched] endpoints patched, [llength $eco_new_cells] cells new, [llength $dead] cells dead"
+puts "eco: three sets of fresh patterns find no difference"
+
+set proved [concat $rule(endpoints) [lmap flop $new_flops {set flop $flop/D}] \
+    [lmap item $readback {set item [lindex $item 0]/D}]]
+prove_start $eco/prove_patch
+set ::prove_wires [dict create]
+set gold [prove_cones B [lmap key $proved {set Bend($key)}]]
+prove_side gold $gold [lmap key $proved {prove_wire $Bend($key)}]
+set ::prove_wires [dict create]
+set gate [prove_cones D [lmap key $proved {set Dend($key)}]]
+prove_side gate $gate [lmap key $proved {prove_wire $Dend($key)}]
+prove_write
+if {[prove_run] ne "proved"} {
+    error "eco: the patched cones differ from the netlist at [llength $::prove_differ] endpoints"
+}
+puts "eco: [llength $proved] patched endpoints proved equal to the netlist"
 
 # ----------------------------------------------------------------------
 #  Database edits
@@ -121,8 +180,10 @@ foreach name $eco_new_nets {
 }
 
 set touched {}
+set new_names {}
 foreach cell $eco_new_cells {
     lassign $cell name master
+    dict set new_names $name 1
     set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     set Dnames($name) $inst
     foreach pins [list $Dconn($name) $Dout($name)] {
@@ -133,16 +194,9 @@ foreach cell $eco_new_cells {
     }
 }
 
-foreach name $eco_new_nets {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
-}
-
 foreach rewire $eco_rewires {
     lassign $rewire name pin net
-    if {[lsearch -exact -index 0 $eco_new_cells $name] >= 0} continue
+    if {[dict exists $new_names $name]} continue
     set iterm [$Dnames($name) findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
@@ -290,8 +344,10 @@ foreach inst $new_insts {
 
 # Legalization moves only the new cells, with one free site on each
 # side, while every other cell is locked.
-set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 1 -right 1
 set locked {}
+foreach inst $new_insts {
+    dpl::set_padding_inst $inst 1 1
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
         $inst setPlacementStatus LOCKED
@@ -306,7 +362,7 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------
-#  Rerouting
+#  Global route of the touched nets
 # ----------------------------------------------------------------------
 
 proc signal_nets_of {insts} {
@@ -322,15 +378,6 @@ proc signal_nets_of {insts} {
     return $nets
 }
 
-proc destroy_wires {nets} {
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-
 set reroute [signal_nets_of $new_insts]
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -338,91 +385,18 @@ foreach name [dict keys $touched] {
         dict set reroute $name $net
     }
 }
-destroy_wires $reroute
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 puts "eco: [dict size $reroute] nets rerouted"
 global_route -end_incremental -allow_congestion
 
-# The patched and placed database is kept before the detailed route,
-# which can then be tried again from it.
+# The detailed route runs in sessions of its own (eco_route.tcl), which
+# read this database.
 write_db $eco/placed.odb
-
-# The detailed route shares the machine with whole flow runs, so it
-# waits for 20 GB of free memory.
-proc free_gb {} {
-    regexp {Mem:\s+\d+\s+\d+\s+(\d+)\s+\d+\s+\d+\s+(\d+)} [exec free -g] -> free available
-    return $available
-}
-for {set wait 0} {[free_gb] < 20} {incr wait} {
-    if {$wait >= 60} {
-        error "eco: less than 20 GB free for the detailed route"
-    }
-    puts "eco: [free_gb] GB free, waiting"
-    after 30000
-}
-
-proc route_detail {} {
-    detailed_route \
-        -droute_end_iter 64 \
-        -or_seed 42 \
-        -output_drc $::reports/eco_drc.rpt \
-        -verbose 1
-}
-
-# A pin left without an access point stops the router (DRT-1231). The
-# nets of its cell lose their wires too and the route starts again, up
-# to three times, before every signal wire is removed and routed from
-# the guides.
-set routed 0
-for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-    set route_log ""
-    if {![catch {tee -variable route_log route_detail} message]} {
-        set routed 1
-        break
-    }
-    set stuck {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-        set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        set inst [$block findInst [db_name $inst_name]]
-        if {$inst ne "NULL"} {
-            lappend stuck $inst
-        }
-    }
-    puts "eco: route attempt $attempt stopped ($message), [llength $stuck] cells without pin access"
-    if {![llength $stuck]} break
-    destroy_wires [signal_nets_of $stuck]
-}
-if {!$routed} {
-    puts "eco: every signal wire is removed and routed again from the guides"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    route_detail
-}
-
-check_antennas -report_file $reports/eco_antennas.rpt
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-
-# ----------------------------------------------------------------------
-#  Fill and views
-# ----------------------------------------------------------------------
-
-set fill_cells {}
-foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    foreach vt {R L} {
-        lappend fill_cells ${base}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db      $eco/final.odb
-write_def     $eco/final.def
-write_verilog $eco/final.v
 
 # ----------------------------------------------------------------------
 #  Cell report
@@ -433,7 +407,7 @@ proc is_fill {master} {
 }
 
 set added_cells {}
-set moved {}
+set moved_cells {}
 set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -448,25 +422,25 @@ foreach inst [$block getInsts] {
         lappend resized "$name $old_master $master"
     }
     if {[list $x $y] ne [$inst getLocation]} {
-        lappend moved $name
+        lappend moved_cells $name
     }
 }
 
 set file [open $reports/eco_cells.rpt w]
 puts $file "rev A decide cycle (slow setup): $timing_before"
-puts $file "endpoints patched: [llength $patched]"
-foreach key $patched {
-    puts $file "  $key"
+puts $file "loads moved to the rule: [llength $rule_loads]"
+foreach load $rule_loads {
+    puts $file "  [lrange $load 0 1]"
 }
 puts $file "new flops:"
 foreach line $neighbours {
     puts $file "  $line"
 }
-foreach {label items} [list added $added_cells moved $moved resized $resized removed $removed] {
+foreach {label items} [list added $added_cells moved $moved_cells resized $resized removed $removed] {
     puts $file "$label: [llength $items]"
     foreach item $items {
         puts $file "  $item"
     }
 }
 close $file
-puts "eco: [llength $added_cells] cells added, [llength $moved] moved, [llength $resized] resized, [llength $removed] removed"
+puts "eco: [llength $added_cells] cells added, [llength $moved_cells] moved, [llength $resized] resized, [llength $removed] removed"

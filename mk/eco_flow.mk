@@ -9,13 +9,15 @@ ECO          := $(BUILD)/eco
 ECO_JSON     ?= $(ECO)/design.json
 ECO_BASE     ?= $(BUILD)/final.odb
 ECO_LIMIT    ?= 300
-ECO_SEEDS    ?= 4
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 ECO_RESULTS  := $(ECO)/orfs/results/asap7/dwm_top/base
 
-.PHONY: eco eco-synth eco-gds eco-report eco-scan-shift eco-check eco-check-selftest
+.PHONY: eco eco-synth eco-place eco-gds eco-report eco-scan-shift eco-check eco-check-selftest
 
 eco: $(ECO)/final.odb $(ECO)/final.gds eco-report eco-scan-shift eco-check
+
+# Patch and global route only, without the detailed route's memory
+eco-place: $(ECO)/placed.odb
 
 # ----------------------------------------------------------------------
 #  Synthesis of the patched RTL
@@ -37,16 +39,37 @@ $(ECO)/synth.v: $(ECO_JSON) flow/config.mk constraints/func.sdc
 #  Patch, placement and incremental route
 # ----------------------------------------------------------------------
 
-ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/eco_patch.tcl flow/eco_timing.tcl constraints/func.sdc
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/eco_patch.tcl flow/eco_prove.tcl flow/eco_rule.tcl \
+               flow/eco_logic.tcl flow/eco_timing.tcl constraints/func.sdc
 
 # The rev A database is no prerequisite, to keep this target from
 # rebuilding the flow. A missing one stops it instead.
-$(ECO)/final.odb: $(ECO)/synth.v $(ECO_SCRIPTS)
+$(ECO)/placed.odb: $(ECO)/synth.v $(ECO_SCRIPTS)
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	@test -s $(ECO_BASE) || { echo "$(ECO_BASE) missing, run the flow first"; exit 1; }
 	rm -f $@
-	BUILD=$(BUILD) ECO_BASE=$(ECO_BASE) ECO_SEEDS=$(ECO_SEEDS) $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log
+	BUILD=$(BUILD) ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log
 	test -s $@
+
+# Up to four sessions of the detailed route. One that stops on a pin
+# without access (DRT-1231, status 3) lists the pin's instance for the
+# next, and status 4 (too little free memory) ends the target.
+$(ECO)/final.odb: $(ECO)/placed.odb flow/eco_route.tcl
+	rm -f $@ $(ECO)/reports/eco_stuck.txt
+	@touch $(ECO)/reports/eco_stuck.txt
+	@for attempt in 1 2 3 4; do \
+	    log=$(ECO)/logs/eco_route_$$attempt.log; \
+	    BUILD=$(BUILD) $(ECO_OPENROAD) flow/eco_route.tcl > $$log 2>&1; status=$$?; \
+	    tail -3 $$log; \
+	    if [ $$status -eq 0 ] && [ -s $@ ]; then exit 0; fi; \
+	    if [ $$status -ne 3 ]; then echo "eco route: attempt $$attempt ended with status $$status"; exit 1; fi; \
+	    pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	    inst=$${pin%/*}; \
+	    if [ -z "$$pin" ] || grep -qxF "$$inst" $(ECO)/reports/eco_stuck.txt; then \
+	        echo "eco route: attempt $$attempt stopped and gives no new pin"; exit 1; fi; \
+	    echo "$$inst" >> $(ECO)/reports/eco_stuck.txt; \
+	    echo "eco route: attempt $$attempt stopped on $$pin"; \
+	done; exit 1
 
 $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 	test -s $@

@@ -39,7 +39,7 @@ Closed since signoff-2: setup at SS on the lane 1 hash paths (the tree is now ba
 
 Other weaknesses that are known: the closure reroute moves clock wires near its changes, which moved one hold path by 20 ps in signoff-3; the incremental router still stops on DRT-1231 on unchanged pins (once in signoff-3) and is started again in a new session with the stuck pin's nets unrouted; the polish stage of signoff-4 ran by hand with the scripts of fa05158 in the signoff-3 build folder, and make then took it as done from its own sum (runs/signoff-4.rst); the scan flush needs 1 ps of delay on flop outputs in its zero-delay simulation, since the leaf balance gives chain neighbours different numbers of tree buffers; the bench accepts a reference to an entry evicted up to nine decisions earlier, the largest distance that the pipeline allows; the bench's rule for taking CRC_ERROR counts only frames already sent, while the interface counts every decided frame; the errored-range flag of the completion unit relies on CRC_ERROR being taken only for an outstanding frame; the control mutant 109 (`access_any` of cache bank 2 stuck at 1) survives, because it only loads an address register in idle cycles, which no output uses.
 
-Rev B is not signed off and not routed. Its RTL, model and bench changes are patches in eco/ (`make eco-sources`, `make eco-bench`); signoff lock, design and bench pass on it with ACK_RULE set in most runs (runs/revb-bench-1.rst), and its mutants reach 30 of 30 and 19 of 20. The ECO stage now finds rev A's hit flags by function and adds 128 cells with 51 pins rewired, which the own check accepts (limit 300) and the stage's own SAT proofs cover, but sign-off's equivalence ends in ERROR with 224 registers of the lane hashes and link data undecided, none differing, and the decide cycle misses by about 1.24 ns at SS on global-route parasitics, because the rule's sequence compares are ripple chains (runs/eco-2.rst). Its detailed route, GDS and views have not been made.
+Rev B is not signed off. Its RTL, model and bench changes are patches in eco/ (`make eco-sources`, `make eco-bench`); signoff lock, design and bench pass on it with ACK_RULE set in most runs (runs/revb-bench-1.rst), and its mutants reach 30 of 30 and 19 of 20. The ECO stage now finds rev A's hit flags by function and adds 128 cells with 51 pins rewired, which the own check accepts (limit 300) and the stage's own SAT proofs cover. On signoff-2's database it routed with no marker, and its GDS and scan flush (16 of 16) were made, but sign-off's equivalence ends in ERROR with 224 registers of the lane hashes and link data undecided (none differ), and the decide cycle misses by 1,549 ps at SS, because the rule's sequence compares are ripple chains; hold misses by 6.4 ps at FF (runs/eco-2.rst). The ECO has not been run on the signoff-4 database, and rev B has no views and no whole sign-off run.
 
 ## Tools
 
