@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish final signoff congestion early check scan-shift image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish final signoff signoff-reva congestion early check scan-shift image ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -164,10 +164,17 @@ congestion: $(BUILD)/place.odb
 #  Sign-off
 # ----------------------------------------------------------------------
 
-# Every stage to GDS and the views, then the sign-off command and the
-# project's own scripts. Each part runs even when an earlier one fails,
-# and the target fails if any of them did.
-signoff: $(BUILD)/final.odb gds views
+# Both revisions: rev A's flow, then rev B's ECO on rev A's final
+# database. Each revision gets every stage to GDS and the views, then the
+# sign-off command and the project's own scripts. Each part runs even
+# when an earlier one fails, and the target fails if any of them did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-reva || status=1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	exit $$status
+
+signoff-reva: $(BUILD)/final.odb gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) -j 8 --record --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	SCAN_WORK=$(BUILD)/scan tests/scan_shift.sh $(BUILD)/final.odb 2>&1 | tee $(BUILD)/logs/scan_shift.log || status=1; \

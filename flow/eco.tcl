@@ -362,6 +362,55 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------
+#  Rev B netlist and hold repair of the new paths
+# ----------------------------------------------------------------------
+
+# The patched netlist is rev B's synthesized netlist for the sign-off
+# equivalence (files.synth): the rev A netlist of the database with the
+# patch, so that the lane hashes keep the mapping that rev A proved.
+# The hold buffers below are buffers to it.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $eco/patched.v
+
+# The new and rewired pins carry no extracted parasitics yet, which
+# shortens their paths and so errs to the safe side for hold. A margin
+# of 2 ps leaves rev A's own endpoints alone (hold +7.9 ps at FF in
+# signoff-4), and only the new paths from the APB ports get buffers.
+release_scan_enable
+set_dont_use {SDFH*}
+set before_hold {}
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin 2 -max_buffer_percent 1
+set hold_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        lappend hold_insts $inst
+    }
+}
+puts "eco: [llength $hold_insts] hold buffers added"
+if {[llength $hold_insts]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $hold_insts $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $hold_insts {
+        $inst setPlacementStatus PLACED
+        dpl::set_padding_inst $inst 1 1
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement -verbose
+    set new_insts [concat $new_insts $hold_insts]
+}
+
+# ----------------------------------------------------------------------
 #  Global route of the touched nets
 # ----------------------------------------------------------------------
 

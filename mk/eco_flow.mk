@@ -146,3 +146,30 @@ eco-check-case-clock: $(ECO)/selftest/clock_moved.odb
 
 eco-check-selftest: eco-check-case-limit eco-check-case-clock eco-check-case-missing
 	@echo "eco-check self-test: every case failed as expected"
+
+# ----------------------------------------------------------------------
+#  Rev B sign-off
+# ----------------------------------------------------------------------
+
+# The ECO on rev A's final database, its GDS and views, then the sign-off
+# command on rev B's configuration and the project's own scripts on the
+# patched database and RTL. The ECO's own check and timing report come
+# last. Each part after the ECO runs even when an earlier one fails.
+ECO_SIGNOFF := $(ECO)/signoff
+
+.PHONY: signoff-revb
+
+signoff-revb: $(ECO_BASE)
+	@mkdir -p $(ECO)/logs
+	$(MAKE) --no-print-directory eco-sources eco-synth
+	$(MAKE) --no-print-directory $(ECO)/final.odb $(ECO)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory views VIEW_BUILD=$(ECO) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) -j 8 --out $(ECO_SIGNOFF) 2>&1 | tee $(ECO)/logs/signoff.log || status=1; \
+	SCAN_WORK=$(ECO)/scan tests/scan_shift.sh $(ECO)/final.odb 2>&1 | tee $(ECO)/logs/scan_shift.log || status=1; \
+	tests/four_state.sh $(ECO)/rtl/*.sv 2>&1 | tee $(ECO)/logs/four_state.log || status=1; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO) OWN_CHECKS_INPUT=$(ECO)/final.odb \
+	    OWN_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef OWN_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
+	$(MAKE) --no-print-directory eco-report || status=1; \
+	exit $$status

@@ -4,12 +4,15 @@
 
 # OPENROAD and FLOW_HOME come from the main Makefile, which includes
 # this file at its end. The recipes rely on its pipefail shell flag.
+# VIEW_BUILD names the folder of the database; rev B's views come from
+# the ECO's folder with VIEW_BUILD=$(BUILD)/eco.
 BUILD       ?= build/flow
-VIEWS       := $(BUILD)/views
+VIEW_BUILD  ?= $(BUILD)
+VIEWS       := $(VIEW_BUILD)/views
 VIEW_FILES  := $(addprefix $(VIEWS)/dwm_top,.v _pg.v .lef _func.sdc _slow.spef _typ.spef _fast.spef)
 VIEW_MODES  := $(VIEWS)/dwm_top_shift.sdc
 VIEW_LIBS   := $(VIEWS)/dwm_top_slow.lib $(VIEWS)/dwm_top_typ.lib $(VIEWS)/dwm_top_fast.lib
-VIEW_INPUTS := $(BUILD)/final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
+VIEW_INPUTS := $(VIEW_BUILD)/final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: gds views
 
@@ -41,9 +44,9 @@ views: $(VIEW_FILES) $(VIEW_MODES) $(VIEW_LIBS)
 
 # A failed run removes what it wrote, so the next make starts again.
 $(VIEW_FILES) &: $(VIEW_INPUTS)
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(VIEW_BUILD)/logs
 	rm -f $(VIEW_FILES)
-	{ $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log; } || { rm -f $(VIEW_FILES); exit 1; }
+	{ BUILD=$(VIEW_BUILD) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views.log; } || { rm -f $(VIEW_FILES); exit 1; }
 	for file in $(VIEW_FILES); do \
 	    test -s $$file || { echo "$$file missing or empty"; rm -f $(VIEW_FILES); exit 1; }; \
 	done
@@ -54,12 +57,12 @@ $(VIEW_FILES) &: $(VIEW_INPUTS)
 # One session for each corner, after the SPEF
 $(VIEWS)/dwm_top_%.lib: $(VIEWS)/dwm_top_%.spef $(VIEW_INPUTS)
 	rm -f $@
-	{ VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; } || { rm -f $@; exit 1; }
+	{ BUILD=$(VIEW_BUILD) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log; } || { rm -f $@; exit 1; }
 	test -s $@
 	grep -q 'cell *( *"\?dwm_top"\? *)' $@ || { echo "no dwm_top cell in $@"; rm -f $@; exit 1; }
 
 # One session for each further mode
 $(VIEWS)/dwm_top_%.sdc: $(VIEWS)/dwm_top_slow.spef $(VIEW_INPUTS)
 	rm -f $@
-	{ VIEW_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; } || { rm -f $@; exit 1; }
+	{ BUILD=$(VIEW_BUILD) VIEW_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log; } || { rm -f $@; exit 1; }
 	test -s $@

@@ -12,8 +12,12 @@ patience = 4
 [vars]
 build = "build/flow"
 
+# The ECO writes rev B's netlist (patched.v) as it patches the rev A
+# netlist of the database, before the hold buffers and the route. It is
+# the reference of the equivalence check; synth.v, the patched RTL
+# synthesized afresh, is only the source of the patch.
 [files]
-synth = "$build/eco/synth.v"
+synth = "$build/eco/patched.v"
 odb   = "$build/eco/final.odb"
 gds   = "$build/eco/final.gds"
 
@@ -26,7 +30,9 @@ gds   = "$build/eco/final.gds"
 [frozen]
 start  = "$build/final.odb"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-reason = "rev B is a functional ECO on the routed rev A database: the clock tree, pins, macros and existing placement are frozen, and the new cells are placed in the decide and APB region"
+except = ["u_apb.ack_rule$_SDFFE_PP1P_", "u_apb.loop_ack_rule$_SDFFE_PP1P_", "u_cfg.ack_rule$_SDFFE_PP1P_",
+          "_52971_", "_52973_", "_84368_", "_84403_", "place3951", "place5173", "place5174", "wire12346"]
+reason = "rev B is a functional ECO on the routed rev A database: the clock tree, pins, macros and existing placement are frozen, and the new cells are placed in the decide and APB region. Excepted are the three new flops of CTRL.ACK_RULE and its crossing, which join existing clock leaves as sinks, and the eight rev A cells that the patch leaves unread (gates of the old hit flags and the buffers in front of them), which the ECO removes"
 
 # at most 300 cells added or moved
 [[goal]]
@@ -126,8 +132,8 @@ model = ["tb/macros/fakeram7_256x34.v"]
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in before placement and stitched by location after it"
+stage  = "synthesis"
+reason = "rev B's reference netlist is rev A's routed netlist with the patch, so it has the scan chains: flops are swapped in before placement and stitched by location after it, and the ECO puts its new flops into the chains"
 
 # ----------------------------------------------------------------------
 #  Unread inputs
