@@ -172,13 +172,18 @@ following table. The four flops of the two reset synchronizers are left out
 of the chains, because a chain must not drive a synchronizer's first stage
 and the reset path must not depend on the shift data.
 
-=========  ===========  ======
-Chain      Clock        Flops
-=========  ===========  ======
-0 to 5     ``clk``      1,140
-6          ``clk``      1,134
-7          ``apb_clk``  172
-=========  ===========  ======
+=========  ===========  ==============  ==============
+Chain      Clock        Flops, rev A    Flops, rev B
+=========  ===========  ==============  ==============
+0 to 5     ``clk``      1,140           1,140
+6          ``clk``      1,134           1,135
+7          ``apb_clk``  172             174
+=========  ===========  ==============  ==============
+
+Rev B's three new flops join the chains next to the rev A flops of the
+same function: ``u_cfg.ack_rule`` ahead of ``u_cfg.dedup_enable`` in chain
+6, and ``u_apb.loop_ack_rule`` and ``u_apb.ack_rule`` ahead of
+``u_apb.loop_dedup_enable`` and ``u_apb.apb_pready`` in chain 7.
 
 
 9 Revisions
@@ -188,17 +193,29 @@ Two revisions share the ports, pins, outline and macros. Rev A is the base
 design. Rev B adds the acknowledgment rule of Ponderosa-DWM interface,
 section 15, behind ``CTRL.ACK_RULE`` (bit 1, reset value 1). Software tells
 them apart by ID, which reads 0x4457_4D0A in rev A and 0x4457_4D0B in rev B.
-With ``ACK_RULE`` cleared, rev B behaves as rev A at every port. Rev B is
-built from rev A's routed database by the ECO stage, so it is to be
-instantiated once it has passed sign-off. Until then rev A is the revision
-to instantiate.
+In rev A the ACK_RULE bit is reserved: it reads 0 and ignores writes.
+CTRL resets to 0x0000_0001 in rev A and to 0x0000_0003 in rev B. With
+``ACK_RULE`` cleared, rev B behaves as rev A at every port. The bit crosses
+into the core together with DEDUP_EN, by the same request and acknowledge
+of the configuration loop. Rev B is built by the ECO
+stage from rev A's routed database, and both are built by ``make signoff``.
+
+Rev A is the revision to instantiate. Rev B misses the 1.0 GHz setup
+target in its decide cycle, because the rule compares the head's stored
+sequence number after the head's slot select, which rev A does not
+register, and it is not signed off. The README gives both revisions'
+figures and what stays open.
 
 
 10 Views
 ========
 
 ``make views`` writes the hand-off views of rev A under ``build/flow/views``
-and ``make gds`` the layout, as listed in the following table. The platform
+and ``make gds`` the layout, as listed in the following table. Rev B's
+views and layout have the same names under ``build/flow/eco`` (the layout
+as ``build/flow/eco/final.gds`` and the views under
+``build/flow/eco/views``); ``make signoff-revb`` writes them, and
+``make signoff`` writes those of both revisions. The platform
 has one set of extraction rules, so the SPEF files of the three corners are
 written from one extraction. Each timing model and each mode's constraints
 come from an OpenROAD session of their own, since a session with several
