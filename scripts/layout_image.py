@@ -33,7 +33,7 @@ allow_unrouted = globals().get("allow_unrouted", "0") == "1"
 platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
 macro_lefs = [os.path.join(platform, f"{name}.lef") for name in
               ("fakeram_256x128", "fakeregfile_128x64", "fakeram7_256x34")]
-cell_lefs  = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in "LR"]
+cell_lefs  = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
 
 for path in [def_path] + cell_lefs + macro_lefs:
     if not os.path.isfile(path):
