@@ -165,7 +165,7 @@ signoff-revb: $(ECO_BASE)
 	$(MAKE) --no-print-directory $(ECO)/final.odb $(ECO)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views VIEW_BUILD=$(ECO) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) -j 8 --out $(ECO_SIGNOFF) 2>&1 | tee $(ECO)/logs/signoff.log || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) -j 8 --record --out $(ECO_SIGNOFF) 2>&1 | tee $(ECO)/logs/signoff.log || status=1; \
 	SCAN_WORK=$(ECO)/scan tests/scan_shift.sh $(ECO)/final.odb 2>&1 | tee $(ECO)/logs/scan_shift.log || status=1; \
 	tests/four_state.sh $(ECO)/rtl/*.sv 2>&1 | tee $(ECO)/logs/four_state.log || status=1; \
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO) OWN_CHECKS_INPUT=$(ECO)/final.odb \
