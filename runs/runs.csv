@@ -34,3 +34,4 @@ signoff-3,37c7505 (clean checkout; one make signoff without a stop),final,1.1,0,
 signoff-4,fa05158 (signoff-3 build folder; polish stage run by hand with the committed scripts),final,1.1,0,7.9,,0,,signoff-4.rst
 eco-2,6047ba1 ECO stage on the final database of signoff-2,ECO detailed route (equivalence undecided),-1574.7,,-6.4,,0,,eco-2.rst
 signoff-5,0934480 (clean checkout; one make signoff without a stop),final,1.1,0,7.9,,0,,signoff-5.rst
+eco-3,6994152 and 2c98e02 (signoff-5 build folder; make signoff-revb),ECO final (rev B),-1582.5,-272.1,7.9,,0,,eco-3.rst

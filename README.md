@@ -4,42 +4,58 @@ Ponderosa-DWM is the inline deduplicating write-mirror engine of one controller 
 
 ![Routed layout of dwm_top by unit](doc/layout.png)
 
-The picture is the routed layout of run signoff-4 (made by `make layout-image` from its final DEF). Standard cells are coloured by unit, macros are outlined and labelled by kind, and the clock tree is shown by its buffers, clock gates and trunk wiring; signal wiring is not drawn. The eight cache macros and the two completion macros sit in the north band, the eight segment-buffer macros of the two lanes in the south band above their own pins, and the south pins run lane 0, lane 1, link out, link in, reference count and completions from west to east.
+The picture is the routed layout of rev A from run signoff-5 (made by `make layout-image` from its final DEF). Standard cells are coloured by unit, macros are outlined and labelled by kind, and the clock tree is shown by its buffers, clock gates and trunk wiring; signal wiring is not drawn. The eight cache macros and the two completion macros sit in the north band, the eight segment-buffer macros of the two lanes in the south band above their own pins, and the south pins run lane 0, lane 1, link out, link in, reference count and completions from west to east.
+
+## Release 1.0
+
+Both revisions are built by `make signoff`. Rev A is signed off, and it is the revision to instantiate. Rev B, the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`, is built, routed and checked, but it is not signed off: its decide cycle misses the 1.0 GHz setup target (see below), which signoff/pending lists. `make signoff` therefore ends with a non-zero status, from rev B's part.
+
+- Rev A: `make signoff` from a clean checkout of commit 0934480 ran 2 h 51 min without a stop and ended in SIGNOFF PASS (runs/signoff-5.rst). Rev A's RTL, constraints, flow scripts and sign-off configuration are unchanged from there to the release commit.
+- Rev B: `make signoff-revb` ran the ECO on signoff-5's final database in the same clone and build folder, at commit 6994152, and once more at 2c98e02 for the sign-off command's `--record` (runs/eco-3.rst). Its second sign-off run ended in SIGNOFF OPEN: 27 checks passed, and slack fails on the functional setup that signoff/pending lists. The own decide-cycle check fails with it, and the four-state test fails one count whose expectation is rev A's.
 
 ## Targets and results
 
-The targets of the requirements are listed against the measured figures of rev A below. The figures are from run signoff-4 (runs/signoff-4.rst): `make signoff` at commit fa05158 in the clone and build folder of signoff-3, which had run once from a clean checkout of commit 37c7505 without a stop (runs/signoff-3.rst). Timing is the sign-off command's, on its own extraction of the routed database, with 5% OCV and propagated clocks.
+The targets of the requirements are listed against the measured figures of both revisions below. Timing is the sign-off command's, on its own extraction of the routed database, with 5% OCV and propagated clocks. Rev A's figures are from signoff-5, rev B's from eco-3.
 
-| target | required | measured | run |
+| target | required | rev A (signoff-5) | rev B (eco-3) |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | +1.1 ps WNS (func), TNS 0 | signoff-4 |
-| hold at FF | slack >= 0 | +7.9 ps WNS (func and shift) | signoff-4 |
-| scan shift mode | 100 MHz, setup and hold >= 0 | setup +448.0 ps at SS, hold +7.9 ps at FF | signoff-4 |
-| uncertainty | 30 ps setup, 8 ps hold | in constraints/func.sdc and shift.sdc; sdc check passes | signoff-4 |
-| APB clock | 100 MHz, asynchronous | 10 ns; crossings bounded by set_max_delay; crossings check passes | signoff-4 |
-| port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; port skew 47.8 ps (limit 50 ps) | signoff-4 |
-| clock pin slew | 60 ps at TT | 26.6 ps at TT, passes | signoff-4 |
-| outline | about 2:1, 52% at start, fixed at RTL freeze | die 292.46 x 147.42 um (43,115 um2, goal at most 43,200), fixed at RTL freeze (commit 1a1666b) | signoff-4 |
-| size | about 48,000 placed cells, 18 macros | 65,115 cells in the sign-off count (54,841 synthesized), 18 macros | signoff-4 |
-| south pin order | lane 0, lane 1, link out, link in, rc, completions | own check passes on the final database | signoff-4 |
-| routing layers | M1 to M7 | signals on M2 to M7, supplies up to M7; no router marker, routing check passes | signoff-4 |
-| SLVT share | at most 25% of cells | 1.3% (844 cells) (own check) | signoff-4 |
-| static IR drop | at most 2% per rail | 1.50% at 153.2 mW (estimate: typical-only SRAM views) | signoff-4 |
-| DRC and LVS | no error class beyond a stock block's | both pass | signoff-4 |
-| scan | full scan, 8 chains | 8 chains, 8,146 scan flops; `tests/scan_shift.sh` on the final database: 16 passed, 0 failed | signoff-4 |
-| sustained ingest at 60% hits | at least 99% (bench_ingest_pct) | 100% | signoff-4 |
-| coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff-4 |
-| decide-cycle margin for rev B | at least 150 ps at SS | 171.9 ps (own check) | signoff-4 |
-| clock latency spread (own bar) | at most 100 ps | 80.3 ps at SS, 64.7 ps at FF | signoff-4 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | +1.1 ps WNS (func), TNS 0 | **-1,582.5 ps WNS (func), 187 endpoints; misses** (listed in signoff/pending) |
+| hold at FF | slack >= 0 | +7.9 ps WNS (func and shift) | +7.9 ps WNS (func and shift) |
+| scan shift mode | 100 MHz, setup and hold >= 0 | setup +448.0 ps at SS, hold +7.9 ps at FF | setup +446.7 ps at SS, hold +7.9 ps at FF |
+| uncertainty | 30 ps setup, 8 ps hold | in constraints/func.sdc and shift.sdc; sdc check passes | same constraints; sdc check passes |
+| APB clock | 100 MHz, asynchronous | 10 ns; crossings bounded by set_max_delay; crossings check passes | crossings check passes, with the new CTRL bit among the qualified crossings |
+| port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; port skew 27.6 ps at SS in func mode (limit 50 ps) | port skew 27.1 ps at SS in func mode |
+| clock pin slew | 60 ps at TT | 26.6 ps | 26.6 ps |
+| outline | about 2:1, 52% at start, fixed at RTL freeze | die 292.46 x 147.42 um (43,115 um2, goal at most 43,200), fixed at RTL freeze (commit 1a1666b) | same outline (frozen check) |
+| size | about 48,000 placed cells, 18 macros | 65,115 cells in the sign-off count (54,841 synthesized), 18 macros | 65,239 cells, 18 macros |
+| ECO | at most 300 cells added or moved near the decide logic; clock tree, pins, macros and placement frozen | | 132 added (3 flops, 4 hold buffers), 0 moved, 8 removed; frozen check passes with the new flops and removed cells excepted; own check passes |
+| south pin order | lane 0, lane 1, link out, link in, rc, completions | own check passes | own check passes |
+| routing layers | M1 to M7 | signals on M2 to M7, supplies up to M7; 0 router violations | 0 router violations, routing check passes |
+| SLVT share | at most 25% of cells | 1.3% (844 cells, own check) | 1.3% (844 cells) |
+| static IR drop | at most 2% per rail | 1.50% at 153.2 mW (estimate: typical-only SRAM views) | 1.50% at 154.5 mW |
+| DRC and LVS | no error class beyond a stock block's | both pass | both pass |
+| equivalence | final netlist equal to the synthesized one, and to the RTL | equiv and rtl pass | equiv passes against the ECO's patched netlist; rtl passes against the patched RTL |
+| scan | full scan, 8 chains | 8 chains, 8,146 scan flops; `tests/scan_shift.sh` on the final database: 16 passed | 8 chains, 8,149 scan flops; 16 passed |
+| sustained ingest at 60% hits | at least 99% (bench_ingest_pct) | 100% | 100%; short-reuse run: 25% of hits converted, ingest 83% |
+| coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| decide-cycle slack (own) | at least 150 ps at SS | 171.9 ps | **-1,511.3 ps; fails** |
+| clock latency spread (own bar) | at most 100 ps | 80.3 ps at SS, 64.7 ps at FF | 80.3 ps at SS, 68.7 ps at FF |
+| verdict | SIGNOFF PASS | SIGNOFF PASS (27 passed; lock not applicable in the clone) | SIGNOFF OPEN (27 passed; slack open, listed in signoff/pending); not signed off |
 
-Rev A is signed off: the whole run ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), with the scan flush (16 of 16), the four-state test (54 of 54) and the own target checks (7 of 7) passing, and signoff/pending is empty. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst).
+Rev A is signed off: the whole run ended in SIGNOFF PASS, with the scan flush (16 of 16), the four-state test (54 of 54) and the own target checks (7 of 7) passing. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst), and signoff-5 repeated every figure of signoff-4, so the flow is repeatable at 8 threads.
 
-Closed since signoff-2: setup at SS on the lane 1 hash paths (the tree is now balanced once more on global-route parasitics, leaf by leaf inside gated groups, and the closure repair reroutes in new sessions past DRT-1231), slew at SS (closure repair, and an upsized buffer where repair_design left one), port skew (late port registers are hung one level higher on the router's parasitics), the register latency spread (80.3 ps at SS against 127.6 ps) and the decide-cycle margin (171.9 ps against 120.3 ps). Signoff-3 missed one hold endpoint by 5.5 ps after the closure reroute; the polish stage repairs hold once more on the extracted closure database and reroutes its two buffers.
+Rev B is not signed off. The ECO itself meets its own limits: 132 cells added and none moved (limit 300), the clock tree, pins, macros and rev A's placement unchanged (frozen check), the new flops on existing clock leaves and in the chains next to their rev A neighbours, equivalence with the patched netlist and the rtl check against the patched RTL passing, hold met, routed with no marker, DRC and LVS passing, and the region picture in doc/eco_region.png. What stays open is the decide cycle at 1.0 GHz: the rule misses setup by 1,582.5 ps at SS, 800.8 ps at TT and 366.7 ps at FF. The cause is structural. Rev A reads the head's stored sequence number through the result queue's slot select in the decide cycle, so the compare cannot start from a register as the plan assumed, and a registered form of the rule needs far more than 300 cells and a change to rev A's result queue (runs/eco-3.rst, section 4). Rev B's four-state test fails one count (two reference completions where rev A's expectation is three), which is the rule's effect at its reset value but has not been traced, and two mutants of rev B's draw survive.
 
-Other weaknesses that are known: the closure reroute moves clock wires near its changes, which moved one hold path by 20 ps in signoff-3; the incremental router still stops on DRT-1231 on unchanged pins (once in signoff-3) and is started again in a new session with the stuck pin's nets unrouted; the polish stage of signoff-4 ran by hand with the scripts of fa05158 in the signoff-3 build folder, and make then took it as done from its own sum (runs/signoff-4.rst); the scan flush needs 1 ps of delay on flop outputs in its zero-delay simulation, since the leaf balance gives chain neighbours different numbers of tree buffers; the bench accepts a reference to an entry evicted up to nine decisions earlier, the largest distance that the pipeline allows; the bench's rule for taking CRC_ERROR counts only frames already sent, while the interface counts every decided frame; the errored-range flag of the completion unit relies on CRC_ERROR being taken only for an outstanding frame; the control mutant 109 (`access_any` of cache bank 2 stuck at 1) survives, because it only loads an address register in idle cycles, which no output uses.
+## Known weaknesses
 
-Rev B is not signed off. Its RTL, model and bench changes are patches in eco/ (`make eco-sources`, `make eco-bench`); signoff lock, design and bench pass on it with ACK_RULE set in most runs (runs/revb-bench-1.rst), and its mutants reach 30 of 30 and 19 of 20. The ECO stage now finds rev A's hit flags by function and adds 128 cells with 51 pins rewired, which the own check accepts (limit 300) and the stage's own SAT proofs cover. On signoff-2's database it routed with no marker, and its GDS and scan flush (16 of 16) were made, but sign-off's equivalence ends in ERROR with 224 registers of the lane hashes and link data undecided (none differ), and the decide cycle misses by 1,549 ps at SS, because the rule's sequence compares are ripple chains; hold misses by 6.4 ps at FF (runs/eco-2.rst). The ECO has not been run on the signoff-4 database, and rev B has no views and no whole sign-off run.
+- Rev B's decide cycle: the rule compares the head's stored sequence number, which rev A reads through the result queue's slot select in the decide cycle rather than from a register. The plan's margin for rev B (the own decide-cycle check, 150 ps) assumed a registered payload and one gate in series, so rev A passing it does not make room for the rule (runs/eco-3.rst).
+- The rtl check of both revisions is not a full proof: about 260 compare points in the lane hashes (`crc_term_q`, `fp_term_q`) rest on the command's 20,000 random cycles. The equiv check proves the final netlists against the synthesized ones in full.
+- The closure reroute moves clock wires near its changes, which moved one hold path by 20 ps in signoff-3; the polish stage repairs it. The incremental router stops on DRT-1231 on unchanged pins (once in signoff-5, on `u_decide.push1_crc[17]/D`) and is started again in a new session with the stuck pin's nets unrouted.
+- The scan flush needs 1 ps of delay on flop outputs in its zero-delay simulation, since the leaf balance gives chain neighbours different numbers of tree buffers.
+- The bench accepts a reference to an entry evicted up to nine decisions earlier, the largest distance that the pipeline allows. Its rule for taking CRC_ERROR counts only frames already sent, while the interface counts every decided frame, and the errored-range flag of the completion unit relies on CRC_ERROR being taken only for an outstanding frame.
+- Surviving mutants: control mutant 109 (`access_any` of cache bank 2 stuck at 1) only loads an address register in idle cycles, which no output uses. A second draw on rev B left 14, 16, 94 and 100 (a scan enable pin, the top bit of CRC_ERRORS, a completion record bit and the reset value of `link_tx_sof`), which have no better test yet (runs/revb-bench-1.rst). Rev B's draw in eco-3 left 25 (`barrier_q[1]` of the insert stage inverted) and 26 (bit 3 of a head key stuck at 1 in the same-set compare), also without a better test.
+- The lock check had nothing to compare in the release clones, which sit outside the project's own checkout. In the checkout, `signoff run --only lock` passes for both configurations.
 
 ## Tools
 
@@ -55,17 +71,19 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make balance` | clock balance on global-route parasitics |
 | `make droute`, `make closure`, `make polish`, `make final` | detailed routing, repair on extracted parasitics with an incremental reroute in new sessions, a last hold repair, fill and the final database |
 | `make gds`, `make views` | the GDS stream, and the netlist, LEF, Liberty and SPEF for SS, TT and FF, and SDC for the functional and the shift mode |
-| `make signoff` | everything to GDS, then the whole `signoff run` with `--record`, the scan flush, the four-state test and the own target checks |
+| `make signoff` | both revisions: `make signoff-reva`, then `make signoff-revb` |
+| `make signoff-reva` | rev A to GDS and views, then the whole `signoff run` with `--record`, the scan flush, the four-state test and the own target checks |
+| `make signoff-revb` | the rev B ECO on rev A's final database, its GDS and views under build/flow/eco, the whole `signoff run` of rev B, the scan flush, the four-state test on the patched RTL, the own target checks, the ECO's cell check and its timing report |
 | `make own-checks`, `make own-checks-selftest` | SLVT share, outline, south pin order, decide and APB region density, clock latency spread, clock pin slew and decide-cycle slack on the final database, and the test that each of them fails on a bad input |
 | `make eco-sources`, `make eco-bench` | the rev B copy of RTL and bench with the patches of eco/, and its sign-off checks |
 | `make eco`, `make eco-check` | the rev B ECO on the routed rev A database, and the count of its changed cells |
-| `make layout-image`, `make image` | the routed and the placed picture |
+| `make layout-image`, `make image`, `make eco-image` | the routed and the placed picture, and the region that the ECO changed |
 | `make scan-shift` | the chain flush of `tests/scan_shift.sh` on the placed database |
 | `make model` | the Murphi models of the link messages and the decide pipeline |
 | `tests/crc_kat.sh` | CRC known answers and the lane's hash against a bytewise reference |
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
 
-build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. `make signoff` took 2 hours 44 minutes on 8 threads from a clean checkout in run signoff-3. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
+build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. Rev A's part of `make signoff` took 2 hours 51 minutes on 8 threads from a clean checkout in run signoff-5, and rev B's part 89 minutes in eco-3 (its first run). The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
 
 ## Documents
 
