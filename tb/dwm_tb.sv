@@ -1116,6 +1116,8 @@ module dwm_tb;
     if (in_reset_window(tick)) begin
       if (link_tx_valid !== 1'b0)
         fail("link_tx_valid is 1 in core reset");
+      if (link_tx_sof !== 1'b0 || link_tx_eof !== 1'b0)
+        fail("link_tx_sof or link_tx_eof is 1 in core reset");
       return;
     end
     if (!core_running(tick))
@@ -1824,6 +1826,27 @@ module dwm_tb;
       drain(6000);
     end
 
+    // Two misses in one set with set bit 1 clear, decided in one cycle, take
+    // ways 0 and 1, so that repeats of both are references
+    partner_grant = 0;
+    core_reset_pulse(4);
+    wait_up(3000);
+    burst.delete();
+    for (int k = 0; k < 2; k++) begin
+      burst.push_back(make_block(1, place(3, 36, 100 + k)));
+      queue_segment(k, burst[k], 0);
+    end
+    cycles(100);
+    if (model.pending.size() != 2 || next_rc_index != 0)
+      fail("same-set pair setup not reached: two misses held by the credit stall");
+    partner_send_credit(2 * 17);
+    drain(3000);
+    for (int k = 0; k < 2; k++)
+      queue_segment(k, burst[k], 0);
+    drain(3000);
+    if (model.next_index != 4 || model.decided[2].kind != KIND_REF || model.decided[3].kind != KIND_REF)
+      fail("same-set pair: the repeats of a pair decided in one cycle are not both references");
+
     // Window entry 1 written while a repeat of it is held. Two bank 3 misses
     // take entries 0 and 1, and entry 1 is read only after entry 0 retires,
     // which admits the repeat as the third lookup in flight. The two lookups
@@ -1868,6 +1891,14 @@ module dwm_tb;
       partner_send_credit(200);
       drain(6000);
     end
+
+    // Neither kind of decision of the repeat inserts, so one more copy still
+    // refers to the first frame of its data
+    queue_segment(0, trailing, 0);
+    drain(3000);
+    if (model.next_index != 9 || model.decided[4].segment.block != trailing || model.decided[8].kind != KIND_REF
+        || model.decided[8].ref_seq != 16'd4 || model.decided[8].ref_handle != model.decided[4].segment.handle)
+      fail("entry 1: a later copy of the repeat does not refer to the first frame of its data");
 
     stale_reach_case();
 

@@ -388,7 +388,10 @@ module four_state_tb;
   localparam logic [11:0] ADDR_STATUS   = 12'h008;
   localparam logic [11:0] ADDR_UNMAPPED = 12'h00C;
 
-  task automatic apb_read(input logic [11:0] address, output logic error);
+  localparam logic [31:0] ID_REV_A = 32'h4457_4D0A;
+  localparam logic [31:0] ID_REV_B = 32'h4457_4D0B;
+
+  task automatic apb_read(input logic [11:0] address, output logic error, output logic [31:0] data);
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= 1'b0;
@@ -399,6 +402,7 @@ module four_state_tb;
       @(posedge apb_clk);
     while (apb_pready !== 1'b1);
     error = apb_pslverr;
+    data  = apb_prdata;
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;
     apb_paddr   <= 12'd0;
@@ -415,9 +419,17 @@ module four_state_tb;
   localparam int WAVE2_SEGMENTS = 4;
   localparam int WAVE2_REFS     = 3;
 
-  bit   traffic_done = 1'b0;
-  logic mapped_error;
-  logic unmapped_error;
+  // With ACK_RULE at its reset value, rev B sends the second copy of the
+  // shared new segment in full, because it matches the window entry of the
+  // first. The repeats stay references, since wave 1 is acknowledged before
+  // wave 2 starts.
+  localparam int WAVE2_REFS_REV_B = 2;
+
+  bit          traffic_done = 1'b0;
+  logic        mapped_error;
+  logic        unmapped_error;
+  logic [31:0] id_value;
+  logic [31:0] read_data;
 
   initial begin
     wait (cycle == IDLE_END);
@@ -454,17 +466,19 @@ module four_state_tb;
     logic error;
     wait (cycle == IDLE_END);
     @(posedge apb_clk);
-    apb_read(ADDR_ID, error);
+    apb_read(ADDR_ID, error, id_value);
     mapped_error = error;
-    apb_read(ADDR_UNMAPPED, error);
+    apb_read(ADDR_UNMAPPED, error, read_data);
     unmapped_error = error;
-    apb_read(ADDR_STATUS, error);
+    apb_read(ADDR_STATUS, error, read_data);
     mapped_error = mapped_error | error;
   end
 
   // ---------------------------------------------------------------------------
   // Summary
   // ---------------------------------------------------------------------------
+
+  int wave2_refs;
 
   initial begin
     wait (cycle == IDLE_END);
@@ -473,9 +487,11 @@ module four_state_tb;
       wait (cycle == IDLE_END + TRAFFIC_LIMIT);
     join_any
     repeat (DRAIN_CYCLES) @(posedge clk);
+    wave2_refs = id_value === ID_REV_B ? WAVE2_REFS_REV_B : WAVE2_REFS;
 
     $display("four_state: data outputs not checked: link_tx_data, rc_req_handle, rc_req_target, cpl_handle, apb_prdata");
     $display("four_state: first INIT header in cycle %0d, lanes ready in cycle %0d", init_cycle, ready_cycle);
+    $display("four_state: ID %h", id_value);
     $display("four_state: %0d data and %0d reference frames, %0d completions, %0d with dedup",
              data_frames, ref_frames, completions, dedup_completions);
 
@@ -495,8 +511,9 @@ module four_state_tb;
     check(ready_cycle >= 0 && ready_cycle < IDLE_END, "lanes not ready before traffic");
     check(sync_requests == 1, $sformatf("%0d SYNC requests, expected 1", sync_requests));
     check(traffic_done, $sformatf("%0d of %0d segments completed", completions, WAVE1_SEGMENTS + WAVE2_SEGMENTS));
-    check(dedup_completions == WAVE2_REFS,
-          $sformatf("%0d reference completions, expected %0d", dedup_completions, WAVE2_REFS));
+    check(id_value === ID_REV_A || id_value === ID_REV_B, $sformatf("ID reads %h, no known revision", id_value));
+    check(dedup_completions == wave2_refs,
+          $sformatf("%0d reference completions, expected %0d", dedup_completions, wave2_refs));
     check(error_completions == 0, $sformatf("%0d completions with cpl_error", error_completions));
     check(frame_requests == completions,
           $sformatf("%0d frame requests for %0d completions", frame_requests, completions));
