@@ -4,7 +4,11 @@ Ponderosa-DWM design review
 
 The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan, and who worked concrete cases through it.
-A second review worked further cases through the corrected plan. Every fault
+A second review worked further cases through the corrected plan. The rev B
+decide-cycle fix, which changed the architecture of rev B after its first
+routed attempt missed timing, was reviewed twice more: once on the proposed
+fix (RB-1 to RB-5), and once by a reviewer with only the requirements, the
+changed specification section and the RTL patch (RB-6 to RB-10). Every fault
 shown is listed below with its fix, which is now part of Ponderosa-DWM
 specification and Ponderosa-DWM interface.
 
@@ -187,3 +191,116 @@ and runs/ holds the records of the flow runs.
        minimum reset length.
      - ``test=resets`` (minimum length, each cycle of a crossing), the
        crossing check of sign-off
+
+
+2 Rev B decide-cycle fix
+========================
+
+The cases of the reviews of the rev B fix are given in the following table.
+The ECO record is runs/eco-4.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RB-1
+     - An isolated cache hit with ACK_RULE set. The slot select on the read
+       pointer's buffered net (about 220 loads) comes out at about 0.90 ns,
+       so the rule enters the decide logic at about 1.05 ns against about
+       0.93 ns.
+     - High
+     - The read pointer is taken at its flops' own output nets, each slot's
+       compare sits at its slot registers, and the decide logic is expanded
+       on the flags (RB-4).
+     - Arrival table at the slow corner after the incremental global route
+       in the ECO record
+   * - RB-2
+     - With a window depth of 4, compares against both ack and ``next_seq``
+       for every slot, the selects, flops and hold buffers come to about
+       450 cells.
+     - High
+     - The rule is (s - ack - 1) mod 2^16 < 512, derived from the
+       outstanding limit in specification section 10.1. It needs no
+       ``next_seq`` and no wrap flag.
+     - Rev B ``test=ackrule`` (edges ack + 1, ack + 512, ack + 513, across
+       the wrap), the model's bound assertion, the ECO's cell check
+   * - RB-3
+     - With read_slot = 0000, a hit at head 0, ack = 0xFFFF and
+       ``next_seq`` = 0x0001, a compare of the selected payload gives a data
+       frame and per-slot flags masked by read_slot give a reference, so the
+       ECO's proof fails.
+     - High
+     - The RTL patch is written in the per-slot form. The result queue forms
+       one flag per slot and exports the heads' flags through the rotated
+       read pointer.
+     - The ECO's own proof, and the equiv and rtl checks of rev B sign-off
+   * - RB-4
+     - 18 credits, two cache hits, head 0 unacknowledged and head 1
+       acknowledged. The right outcome is a data frame and a reference in one
+       cycle. A split of decide1 on one rule bit gives 34 credits or two
+       references.
+     - Medium
+     - The logic behind the rule is expanded on both flags, every net with
+       each combination that it depends on, and a two- or four-way select
+       drives its loads. Clock gates and clock buffers are not touched.
+     - Rev B ``test=ackrule`` (pairs at 17, 18 and 34 credits), setup at the
+       slow corner on every decide endpoint
+   * - RB-5
+     - The placed timing of eco-3 gave -1,063 ps at the gate enable, the
+       extracted figure -1,511 ps, because new and rewired pins carried no
+       parasitics.
+     - Medium
+     - Each attempt is judged after the incremental global route, with
+       global-route parasitics on every rerouted net and rev A's extracted
+       parasitics on the others, and is routed only with the decide cycle
+       met.
+     - Table of placement, global route, detailed route and sign-off
+       figures in the ECO record
+   * - RB-6
+     - CRC error for S = 100 with E = 110. If the reply's base were 99, the
+       outstanding numbers would reach 620 while ack stays 99, and entry 620
+       would be judged acknowledged.
+     - High
+     - None needed. The reply's base is the INIT's ``next_seq`` - 1 (Ponderosa-DWM
+       interface, link messages), and decisions resume only after the reply
+       and the release of S to E-1, so ``next_seq`` - ack - 1 is 0 at the
+       first decision after recovery. The model checks the bound at every
+       decision.
+     - ``test=crcerror`` with the model's bound assertion
+   * - RB-7
+     - Four slot compares and the selects synthesize to about 206 cells, and
+       an expansion beyond the fanout of decide0 and decide1 would exceed
+       300 cells.
+     - Medium
+     - The compare is instanced at three gates of depth, and the expansion
+       ends at the nets whose rev A required time reaches the set point, so
+       that rev A's buffer trees stay behind it. The ECO's own check counts
+       the cells.
+     - The ECO's cell check on the final rev B database
+   * - RB-8
+     - The plan gave the flags' arrival without clock latency (0.35 ns) and
+       the set point with it (1.05 ns), so the two cannot be compared.
+     - Medium
+     - Every figure of the ECO record is in the timer's frame, with clock
+       latency. The set point follows from the flags' arrival there.
+     - Arrival table in the ECO record
+   * - RB-9
+     - ACK_RULE = 1, older match, cache hit 1, no window hit and no
+       unacknowledged flag. The text's virtual cache flag left hit 1 set,
+       where the RTL clears it.
+     - Low
+     - The text names the older match among the terms that clear cache
+       hit 1, as the RTL and the ECO script do.
+     - The ECO's own proof
+   * - RB-10
+     - A driver written for rev A writes CTRL = 0x1 to set DEDUP_EN and so
+       clears ACK_RULE in rev B without notice.
+     - Low
+     - The interface requires CTRL to be written by read-modify-write.
+     - Ponderosa-DWM interface, register map
+

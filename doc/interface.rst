@@ -402,7 +402,8 @@ Address  Name         Access  Reset        Fields
 0x004    CTRL         RW      0x0000_0001  [0] DEDUP_EN, [1] ACK_RULE in rev B
                                            (reserved and read as 0 in rev A),
                                            other bits 0. Rev B resets to
-                                           0x0000_0003.
+                                           0x0000_0003. Write it by
+                                           read-modify-write.
 0x008    STATUS       RO      0x0000_0000  [0] LINK_UP, [1] CLEARING,
                                            [2] RECOVERING, [3] RC_SYNCED
 0x00C                                      Unmapped
@@ -420,6 +421,9 @@ frame (Ponderosa-DWM specification, Revision B provision). LINK_UP is 1 from
 the reply until the next CRC error report or core reset, CLEARING during the
 cache clear, RECOVERING from the CRC error report until decisions resume, and
 RC_SYNCED once the SYNC acknowledgment has been taken.
+
+Software must write CTRL by read-modify-write. A driver written for rev A
+that writes 0x0000_0001 to set ``DEDUP_EN`` clears ``ACK_RULE`` in rev B.
 
 9.3 Configuration and status crossing
 -------------------------------------
@@ -629,21 +633,25 @@ reference frame when ``CTRL.ACK_RULE`` is 1 and the match is a window entry,
 the older decision of the same cycle, or a cache entry whose stored sequence
 number s is unacknowledged:
 
-   (s - ack - 1) mod 2^16 < (next - ack - 1) mod 2^16
+   (s - ack - 1) mod 2^16 < 512
 
-Here next is ``next_seq`` at the start of decision cycle D, the same for both
-decisions of the cycle, and ack is the acknowledgment as it stood in cycle
-D-1. An ACK, CRC_ERROR or INIT_REPLY on ``link_rx`` in cycle R is therefore
-used by the rule from decisions in cycle R+3, one cycle after it counts for
-completions. The outcomes are given in the following table.
+Here ack is the acknowledgment as it stood in cycle D-1, the same for both
+decisions of cycle D. An ACK, CRC_ERROR or INIT_REPLY on ``link_rx`` in cycle
+R is therefore used by the rule from decisions in cycle R+3, one cycle after
+it counts for completions. Every outstanding number lies in this range,
+because at most 512 frames are outstanding and ``next_seq`` - ack - 1 is at
+most 512 at every decision (the reply base after an INIT is the INIT's
+``next_seq`` - 1, and decisions resume after a CRC error only once the reply
+has been taken and the errored range released). The outcomes are given in
+the following table.
 
 ================================================  ===============  ===============
 Match                                             ACK_RULE = 0     ACK_RULE = 1
 ================================================  ===============  ===============
 Cache entry, acknowledged                         Reference        Reference
 Cache entry, unacknowledged                       Reference        Data frame
-Cache entry 65,536 or more frames old whose       Reference        Data frame
-number lies in the outstanding range
+Cache entry at least about 65,000 frames old,    Reference        Data frame
+whose number lies in the 512 numbers above ack
 Window entry                                      Reference        Data frame
 Older decision of the same cycle                  Reference        Data frame
 ================================================  ===============  ===============

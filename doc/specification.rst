@@ -713,20 +713,36 @@ the final netlist.
 10 Revision B provision
 =======================
 
+10.1 Acknowledgment rule
+------------------------
+
 Rev B adds one rule after netlist freeze. With ``CTRL.ACK_RULE`` set, a cache
 hit whose stored sequence number s is not yet covered by the partner's
 cumulative acknowledgment is sent in full. The number is taken as
 unacknowledged when
 
-   (s - ack - 1) mod 2^16 < (next - ack - 1) mod 2^16
+   (s - ack - 1) mod 2^16 < 512
 
-where ack is the registered acknowledgment and next is the registered
-``next_seq`` at the start of the decision cycle, the same for both decisions
-of the cycle. The right-hand side is the outstanding range, at most 512
-values. An entry older than 65,536 frames can alias into that range. It is
-then judged unacknowledged and mirrored in full, which is safe. At most 512
-of the 65,536 numbers alias, so the residue is at most 1/128 (0.8%) of hits on
-such old entries.
+where ack is ``ack_seq_q``, the acknowledgment registered at the start of
+the decision cycle, the same for both decisions of the cycle.
+
+The bound follows from the outstanding limit. Let next be the next number to
+be allocated and release the oldest frame not yet completed. At most 512
+frames are outstanding, so next - release <= 512 modulo 2^16. A completion
+is released only after the partner's acknowledgment covers it, so every
+number before release is acknowledged and ack lies in release - 1 to
+next - 1. Hence next - ack - 1 <= 512, and every unacknowledged number s,
+from ack + 1 to next - 1, gives (s - ack - 1) mod 2^16 <= 510. Every
+unacknowledged hit is therefore sent in full. An entry acknowledged long ago
+is judged acknowledged unless it is older than about 65,000 frames and its
+number aliases into the 512 values above ack. It is then mirrored in full,
+which is safe. At most 512 of the 65,536 numbers alias, so the residue is at
+most 1/128 (0.8%) of hits on such old entries. The reference model checks
+next - ack - 1 <= 512 at every decision.
+
+Unlike a compare against both ack and next, the rule needs neither
+``next_seq`` nor a wrap flag. With the borrow b = 1 when s[8:0] <= ack[8:0],
+a number is unacknowledged exactly when s[15:9] = ack[15:9] + b modulo 2^7.
 
 A converted hit sends a data frame. It costs 17 credits and follows the stall
 rules of a data frame, issues a NEW reference-count request, completes with
@@ -735,16 +751,63 @@ sent. It inserts nothing and leaves the matched cache entry in place, and its
 window reservation is released at the decision. A window hit, including a
 match on the older decision of the same cycle, is always sent in full while
 the bit is set, because its frame was decided only a few cycles earlier.
+``CTRL.ACK_RULE`` resets to 1 in rev B, and ID reads 0x4457_4D0B. In rev A
+bit 1 of CTRL is reserved and reads 0.
 
-The compare starts from registered values at the start of F+4, in parallel
-with the window compare, so only one gate is added in series. The change costs
-about 60 to 120 gates and three flops (the CTRL bit and one bit in each
-configuration register of the crossing). ``CTRL.ACK_RULE`` resets to 1 in
-rev B, and ID reads 0x4457_4D0B. In rev A bit 1 of CTRL is reserved and reads
-0. The decide and APB region keeps its placement density below 60% so that
-up to 300 cells can be added or moved there. The ECO is a script on the routed
-rev A database, proved equivalent to the changed RTL, with the new flops on
-existing clock leaves and scan chains.
+10.2 Structure
+--------------
+
+Each of the result queue's four slots (``WINDOW_DEPTH`` = 4) judges its own
+stored number against ``ack_seq_q`` from its registers, so the flag of a slot
+is ready one compare after the clock. Each head takes its flag through the
+rotated one-hot read pointer (``head_unacked``), from the pointer flops'
+own outputs. The decide stage forms the frame kinds as
+
+   hit0 = match0 and not (ACK_RULE and (window hit 0 or unacked 0))
+
+   hit1 = match1 and not (ACK_RULE and (older match or window hit 1 or unacked 1))
+
+where match is rev A's hit. The victim choice and the window allocation
+follow the match, and the credit charge, the stall, the pushes, the segment
+slot release and the frame counters follow the kind. The change costs three
+flops (the CTRL bit and one bit in each configuration register of the
+crossing), four slot compares and the selects. The decide and APB region
+keeps its placement density below 60% so that up to 300 cells can be added
+or moved there.
+
+10.3 ECO on the rev A database
+------------------------------
+
+The ECO is a script on the routed rev A database, proved equivalent to the
+changed RTL, with the new flops on existing clock leaves and scan chains. The
+registered flags that feed rev A's hit logic stay as they are. The loads of
+that logic that need the kind instead of the match read a copy of it on
+flags that already carry the rule: the window flags and the older match are
+cleared by ACK_RULE, cache hit 0 by ACK_RULE with window hit 0 or the
+unacknowledged flag of head 0, and cache hit 1 by ACK_RULE with the older
+match, window hit 1 or the unacknowledged flag of head 1.
+
+The slot compares are instanced cells, three gates deep for the low nine
+bits (generate and propagate, 3-bit lookahead, carry) and two for the high
+seven (bit equality, AND), with f = c ? (s[15:9] = ack[15:9]) :
+(s[15:9] = ack[15:9] + 1) at the top. The second equality compares s XOR
+ack with ack XOR (ack + 1), whose bits are ANDs of the low ack bits, so no
+adder is in series. The read pointer and ACK_RULE are ANDed first, so each
+head's flag is one AND-OR of the four slot flags.
+
+The flags come too late for rev A's decide logic, which takes about 0.49 ns
+from the copied flag logic to the sequence registers. The copy therefore
+reads both flags as 0, and rev A's gates behind it compute that cofactor.
+The gates between the copy and the nets whose rev A required time at the
+slow corner is later than a set point are copied once for each other value
+of the flags that they depend on, and a two- or four-way select on the flags
+drives the loads past those nets. Buffers inside the set point are passed
+through in the copies, clock gates and clock buffers are not touched, and
+the set point follows from the flags' arrival in the timer's frame, with
+clock latency. Each attempt is judged after the incremental global route,
+with global-route parasitics on every rerouted net and rev A's extracted
+parasitics on the others, and is routed only with the decide cycle met at
+the slow corner.
 
 
 11 Verification
@@ -775,9 +838,8 @@ Run                  Covers
                      one set bit, and eviction order within a set
 ``test=wrap``        Sequence numbers past 0xFFFF, with a CRC error early so
                      that numbers come round into the old errored range, the
-                     frame counters read after more than 2^16 frames, credit
-                     saturation, and in rev B the compare at the wrap and on
-                     entries older than 32,768 frames
+                     frame counters read after more than 2^16 frames, and
+                     credit saturation
 ``test=resets``      Each reset alone and both together at minimum length, in
                      mid-traffic, mid-segment and in each cycle of a crossing,
                      from a random start state, an access in the first cycle
@@ -791,6 +853,16 @@ Run                  Covers
 ``test=apb``         Every register and field, unmapped addresses, accesses
                      during a crossing turn, status read at once after an APB
                      reset during traffic, a segment cut at its 16th beat
+``test=ackrule``     Rev B only. ``CTRL.ACK_RULE`` at reset, read back,
+                     through the crossing and after each reset. Converted
+                     cache hits and their credit, window and same-cycle
+                     matches, pairs of cache hits on entries at ack, ack + 1
+                     and ack + 2 given exactly 17, 18 and 34 credits, a hit
+                     510 above ack with 511 frames outstanding, hits 511 and
+                     512 above ack on aliasing entries on both sides of
+                     0xFFFF, entries at 0xFFFF and 0x0000 with ack 0xFFFF,
+                     an entry older than 32,768 frames, and CRC-error
+                     recovery with converted hits outstanding
 ===================  ==========================================================
 
 Coverage reaches 90% of lines and branches from RTL freeze, and mutants run in

@@ -30,7 +30,7 @@
      while (model.next_index <= index) begin
        result = model.decide_next(model.next_index == index ? hint_kind : 0, hint_ref,
                                   model.next_index == index && has_ref);
-@@ -1359,8 +1362,10 @@
+@@ -1361,8 +1364,10 @@
      apb_access(1, address, value, 0, rdata, error);
      if (error !== 1'b0)
        fail($sformatf("APB write to %h gave pslverr %b", address, error));
@@ -42,7 +42,7 @@
    endtask
  
    task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input string name,
-@@ -1385,7 +1390,7 @@
+@@ -1387,7 +1392,7 @@
  
    task automatic check_registers();
      apb_expect(ADDR_ID,          ID_VALUE,            "ID",          0);
@@ -51,7 +51,7 @@
      apb_expect(ADDR_STATUS,      32'h0000_0009,       "STATUS",      0);
      apb_expect(ADDR_DATA_FRAMES, model.data_frames,   "DATA_FRAMES", 0);
      apb_expect(ADDR_REF_FRAMES,  model.ref_frames,    "REF_FRAMES",  0);
-@@ -1411,8 +1416,10 @@
+@@ -1413,8 +1418,10 @@
    task automatic apb_reset_pulse(int length);
      @(negedge apb_clk);
      apb_rst_n = 1'b0;
@@ -62,7 +62,7 @@
    endtask
  
    function automatic bit traffic_ready();
-@@ -1473,6 +1480,7 @@
+@@ -1475,6 +1482,7 @@
          apb_rst_n = 1'b1;
        end
      join
@@ -70,7 +70,7 @@
      wait_up(3000);
    endtask
  
-@@ -1502,6 +1510,7 @@
+@@ -1504,6 +1512,7 @@
      if (run_over)
        return;
      run_over = 1;
@@ -78,7 +78,7 @@
      $display("summary: test %s seed %0d, %0d cycles, %0d core resets, %0d decisions, %0d stale hits",
               test_name, seed, cycle, core_resets, model.next_index, model.stale_hits);
      if (errors == 0)
-@@ -1567,6 +1576,7 @@
+@@ -1569,6 +1578,7 @@
      if (percent < 99)
        fail($sformatf("sustained ingest %0d%% is below 99%%", percent));
      drain(5000);
@@ -86,7 +86,7 @@
      settle();
      check_registers();
    endtask
-@@ -1766,6 +1776,10 @@
+@@ -1768,6 +1778,10 @@
        if (model.pending.size() != 2 || model.pending[0].lane != 1 || model.pending[1].lane != 0
            || model.pending[1].last_edge != model.pending[0].last_edge + 1)
          fail("DR-2 setup not reached: the pair did not finish one cycle apart, lane 1 first");
@@ -97,7 +97,7 @@
        partner_send_credit(round == 0 ? 18 : 17);
        cycles(40);
        if (round == 1)
-@@ -1860,10 +1874,14 @@
+@@ -1883,10 +1897,14 @@
        end
        if (next_rc_index != 7)
          fail($sformatf("entry 1: %0d decisions before the credit of the repeat, expected 7", next_rc_index));
@@ -116,7 +116,7 @@
        partner_hold_credits = 0;
        partner_send_credit(200);
        drain(6000);
-@@ -2028,6 +2046,7 @@
+@@ -2059,6 +2077,7 @@
          apb_expect(ADDR_ID, ID_VALUE, "ID right after APB reset", 1);
        end
      join
@@ -124,7 +124,7 @@
      wait_up(3000);
      drain(3000);
  
-@@ -2048,7 +2067,7 @@
+@@ -2079,7 +2098,7 @@
      traffic_burst(20);
      cycles(300);
      apb_reset_pulse(4);
@@ -133,7 +133,7 @@
      drain(8000);
  
      // Both together in mid-traffic, then overlapping
-@@ -2121,7 +2140,7 @@
+@@ -2152,7 +2171,7 @@
        cycles(offset);
        apb_reset_pulse(4);
        ctrl_dedup = 1;
@@ -142,7 +142,7 @@
        settle();
        model.dedup_enable = 1;
        twin = make_block(0, '0);
-@@ -2337,9 +2356,9 @@
+@@ -2368,9 +2387,9 @@
      settle();
      check_registers();
      apb_expect(ADDR_ID | 12'h3,   ID_VALUE, "ID with address bits 1:0 set",   0);
@@ -154,7 +154,7 @@
      for (int k = 0; k < 6; k++) begin
        address = k == 0 ? ADDR_ID : (k == 1 ? ADDR_STATUS : 12'h010 + 12'(4 * (k - 2)));
        apb_access(1, address, 32'hA5A5_5A5A, 0, rdata, error);
-@@ -2453,6 +2472,7 @@
+@@ -2484,6 +2503,7 @@
        "link":       begin watchdog_limit = 100000;  test_link();       end
        "crcerror":   begin watchdog_limit = 100000;  test_crcerror();   end
        "apb":        begin watchdog_limit = 100000;  test_apb();        end
@@ -164,7 +164,7 @@
      cycles(10);
 --- /dev/null
 +++ b/tb/dwm_tb_revb.svh
-@@ -0,0 +1,568 @@
+@@ -0,0 +1,820 @@
 +// ============================================================================
 +// dwm_tb_revb.svh     Rev B state, hooks and tests of the bench
 +// ============================================================================
@@ -230,6 +230,8 @@
 +      states_lost = 1;
 +      fail($sformatf("model: more than %0d cache states open at once", MAX_STATES));
 +    end
++    while (judge.violations.size() != 0)
++      fail(judge.violations.pop_front());
 +  end
 +
 +  function automatic longint unsigned fold(longint unsigned hash, logic [255:0] value);
@@ -297,6 +299,9 @@
 +             revision_a ? "A" : "B", model.converted_hits, model.ref_frames, judge.either_verdicts);
 +    $display("rev %s: %0d data frames that may be converted stale hits, at most %0d cache states open",
 +             revision_a ? "A" : "B", forks_before + model.stale_forks, most_states);
++    $display("rev %s: next - ack - 1 checked at %0d decisions, at most %0d (index %0d), %0d without a known ack",
++             revision_a ? "A" : "B", judge.span_checks, judge.widest_span, judge.widest_index,
++             judge.span_unknown);
 +    if (tracing)
 +      $display("trace link %h rc %h cpl %h", trace_link, trace_rc, trace_cpl);
 +  endfunction
@@ -642,21 +647,72 @@
 +    partner_ack_latency = 40;
 +  endtask
 +
-+  // Numbers across 2^16, an entry older than 2^15 frames and an aliasing one
++  // ==========================================================================
++  // Rule edges
++  // ==========================================================================
++
++  function automatic string kind_name(int index);
++    if (!model.decided.exists(index))
++      return "held";
++    if (model.decided[index].kind == KIND_REF)
++      return "reference";
++    return model.decided[index].converted ? "data (cache match)" : "data";
++  endfunction
++
++  // Cache hit on the entry of index original, decided while ack is held
++  function automatic void expect_rule(int index, int original, logic [23:0] handle, logic [15:0] ack, bit full,
++                                      string what);
++    logic [15:0] distance;
++    distance = 16'(original) - ack - 16'd1;
++    if (full) begin
++      expect_kind(index, KIND_DATA, what);
++      if (model.decided.exists(index) && !model.decided[index].converted)
++        fail($sformatf("%s: index %0d is not a cache match", what, index));
++    end else begin
++      expect_reference(index, original, handle, what);
++    end
++    $display("rule edge: %s: s %h, ack %h, s - ack - 1 = %0d, index %0d sent as %s", what, 16'(original), ack,
++             distance, index, kind_name(index));
++  endfunction
++
++  // Pool hits until next_seq is index, every one acknowledged
++  task automatic fill_to(int index);
++    int count;
++    drain(8000);
++    count = index - model.next_index;
++    if (count < 0)
++      fail($sformatf("setup: next_seq is already past %0d", index));
++    for (int k = 0; k < count; k++)
++      queue_segment(k % 2, pool[k % pool.size()], 0);
++    drain(8000 + 40 * count);
++    if (model.next_index != index || link_ack_index != index - 1)
++      fail($sformatf("setup: next_seq %0d and ack %0d, expected %0d and %0d", model.next_index, link_ack_index,
++                     index, index - 1));
++  endtask
++
++  // Numbers across 2^16 and entries old enough to alias above ack. Only
++  // reference frames come between the entries and their hits, so that no
++  // entry is replaced.
 +  task automatic case_wrap();
-+    data_block old_entry;
-+    data_block alias_entry;
-+    data_block wrap_entry;
++    data_block   old_entry;
++    data_block   alias_entry;
++    data_block   wrap_entry;
++    data_block   last_entry;
++    data_block   edge_entry [4];
++    int          edge_index [4];
++    logic [23:0] edge_handle [4];
 +    int          old_index;
 +    int          alias_index;
 +    int          wrap_index;
++    int          last_index;
 +    int          index;
 +    logic [23:0] old_handle;
 +    logic [23:0] alias_handle;
 +    logic [23:0] wrap_handle;
++    logic [23:0] last_handle;
 +    fresh_period(2048);
-+    engine_latency      = 8;
-+    partner_ack_latency = 40;
++    engine_latency       = 8;
++    partner_ack_latency  = 40;
 +    engine_ready_percent = 100;
 +    old_entry   = make_block(0, '0);
 +    alias_entry = make_block(0, '0);
@@ -668,35 +724,74 @@
 +    old_handle   = handle_of(old_index);
 +    alias_handle = handle_of(alias_index);
 +
-+    // Reference frames only, so no entry is replaced
++    // Entries 500 and 501 are hit with ack 0xFFF4, 1000 and 1001 with ack
++    // 0x01E8, so that each pair lies 511 and 512 above ack
 +    gen_pool_size = 16;
++    run_until(300, 0, 0);
++    for (int k = 0; k < 4; k++) begin
++      if (k % 2 == 0)
++        fill_to(k == 0 ? 500 : 1000);
++      edge_entry[k] = make_block(1, place(3, 60 + k, 700 + k));
++      queue_segment(0, edge_entry[k], 0);
++      if (k % 2 == 1) begin
++        drain(4000);
++        for (int j = k - 1; j <= k; j++) begin
++          edge_index[j]  = model.next_index - 2 + j % 2;
++          edge_handle[j] = handle_of(edge_index[j]);
++          if (model.decided[edge_index[j]].segment.block != edge_entry[j])
++            fail($sformatf("wrap setup: edge entry %0d not at index %0d", j, edge_index[j]));
++        end
++      end
++    end
++
 +    run_until(40000, 0, 0);
 +    drain(4000);
 +    index = model.next_index;
 +    queue_segment(0, old_entry, 0);
 +    drain(4000);
 +    expect_reference(index, old_index, old_handle, "entry older than 32,768 frames");
++    $display("rule edge: entry older than 32,768 frames: s %h, index %0d sent as %s", 16'(old_index), index,
++             kind_name(index));
 +
-+    run_until(65536 - 60, 0, 0);
++    // ack 0xFFF4: 0x01F4 is 511 above it and 0x01F5 is 512 above it
++    run_until(65536 - 400, 0, 0);
++    fill_to(edge_index[0] + 65536 - 512 + 1);
++    partner_hold_acks = 1;
++    index = model.next_index;
++    queue_segment(0, edge_entry[0], 0);
++    queue_segment(0, edge_entry[1], 0);
++    wait_decided(400);
++    expect_rule(index, edge_index[0], edge_handle[0], 16'(link_ack_index), 1, "511 above ack across the wrap");
++    expect_rule(index + 1, edge_index[1], edge_handle[1], 16'(link_ack_index), 0, "512 above ack across the wrap");
++    partner_hold_acks = 0;
++
++    // ack 0xFFFF: the entry at 0xFFFF is acknowledged and the one at 0x0000
++    // is not, and the entry of index 1 aliases 1 above ack
++    fill_to(65535);
++    last_entry = make_block(0, '0);
++    queue_segment(0, last_entry, 0);
 +    drain(4000);
-+    gen_pool_size = 0;
++    last_index  = model.next_index - 1;
++    last_handle = handle_of(last_index);
 +    partner_hold_acks = 1;
 +    wrap_entry = make_block(0, '0);
 +    queue_segment(0, wrap_entry, 0);
 +    wait_decided(400);
++    cycles(100);
 +    wrap_index  = model.next_index - 1;
 +    wrap_handle = handle_of(wrap_index);
-+    for (int k = 0; k < 64 + alias_index; k++)
-+      queue_segment(k % 2, pool[k % 16], 0);
-+    wait_decided(4000);
-+    if (model.next_index <= 65536 + alias_index)
-+      fail("wrap setup: next_seq has not passed the aliasing entry");
++    if (16'(link_ack_index) != 16'hFFFF || wrap_index != 65536)
++      fail($sformatf("wrap setup: ack %h and entry index %0d, expected ack FFFF and index 65536",
++                     16'(link_ack_index), wrap_index));
 +    index = model.next_index;
 +    queue_segment(0, wrap_entry, 0);
-+    queue_segment(1, alias_entry, 2);
++    queue_segment(0, last_entry, 0);
++    queue_segment(0, alias_entry, 0);
 +    wait_decided(400);
-+    expect_kind(index, KIND_DATA, "unacknowledged entry across the wrap");
-+    expect_kind(index + 1, KIND_DATA, "entry 65,536 frames old in the outstanding range");
++    expect_rule(index, wrap_index, wrap_handle, 16'(link_ack_index), 1, "unacknowledged entry across the wrap");
++    expect_rule(index + 1, last_index, last_handle, 16'(link_ack_index), 0, "entry at ack across the wrap");
++    expect_rule(index + 2, alias_index, alias_handle, 16'(link_ack_index), 1,
++                "entry 65,536 frames old within 512 above ack");
 +    partner_hold_acks = 0;
 +    drain(6000);
 +    index = model.next_index;
@@ -705,6 +800,161 @@
 +    drain(4000);
 +    expect_reference(index, wrap_index, wrap_handle, "acknowledged entry across the wrap");
 +    expect_reference(index + 1, alias_index, alias_handle, "aliasing entry once acknowledged");
++
++    // ack 0x01E8: 0x03E8 is 511 above it and 0x03E9 is 512 above it
++    fill_to(edge_index[2] + 65536 - 512 + 1);
++    partner_hold_acks = 1;
++    index = model.next_index;
++    queue_segment(0, edge_entry[2], 0);
++    queue_segment(0, edge_entry[3], 0);
++    wait_decided(400);
++    expect_rule(index, edge_index[2], edge_handle[2], 16'(link_ack_index), 1, "511 above ack");
++    expect_rule(index + 1, edge_index[3], edge_handle[3], 16'(link_ack_index), 0, "512 above ack");
++    partner_hold_acks = 0;
++    drain(6000);
++    gen_pool_size = 0;
++  endtask
++
++  // 511 frames above a held acknowledgment, the last of them a new entry.
++  // A hit on it lies 510 above ack with next - ack - 1 = 511, and the
++  // frames behind it wait for the 512-frame limit.
++  task automatic case_outstanding_edge();
++    data_block   anchor;
++    data_block   last_entry;
++    logic [23:0] anchor_handle;
++    logic [23:0] last_handle;
++    int          last_index;
++    int          index;
++    fresh_period(2048);
++    anchor = make_block(0, '0);
++    queue_segment(0, anchor, 0);
++    drain(4000);
++    anchor_handle = handle_of(0);
++    partner_hold_acks = 1;
++    for (int k = 0; k < 510; k++)
++      queue_segment(k % 2, anchor, 0);
++    wait_decided(20000);
++    last_entry = make_block(0, '0);
++    queue_segment(0, last_entry, 0);
++    wait_decided(400);
++    cycles(100);
++    last_index  = model.next_index - 1;
++    last_handle = handle_of(last_index);
++    if (link_ack_index != 0 || last_index != 511 || next_cpl_index != 1)
++      fail($sformatf("limit setup: ack %0d, entry index %0d, %0d released, expected 0, 511 and 1",
++                     link_ack_index, last_index, next_cpl_index));
++    index = model.next_index;
++    queue_segment(0, last_entry, 0);
++    wait_decided(400);
++    expect_rule(index, last_index, last_handle, 16'(link_ack_index), 1, "510 above ack with 511 outstanding");
++    queue_segment(0, anchor, 0);
++    queue_segment(1, anchor, 0);
++    cycles(300);
++    if (next_rc_index != index + 1)
++      fail($sformatf("limit: %0d decisions past the hit with 512 frames outstanding", next_rc_index - index - 1));
++    $display("rule edge: limit: %0d decided with ack %0d, %0d released, 2 held", model.next_index,
++             link_ack_index, next_cpl_index);
++    partner_hold_acks = 0;
++    drain(20000);
++    expect_reference(index + 1, 0, anchor_handle, "first frame after the limit");
++  endtask
++
++  // Both heads wait on an empty credit count, and one message then returns
++  // credit. The requests of a pair decided in one cycle leave in consecutive
++  // cycles, as do those of two single decisions, so the cycle is not checked.
++  task automatic pair_on_credit(data_block older, data_block younger, int credit, int first_kind,
++                                int second_kind, string what);
++    int index;
++    index = model.next_index;
++    aligned_pair(older, younger, 1, 0);
++    cycles(40);
++    if (next_rc_index != index || model.pending.size() != 2)
++      fail($sformatf("%s: the pair is not held by the credit count", what));
++    partner_send_credit(credit);
++    cycles(60);
++    if (second_kind < 0) begin
++      if (next_rc_index != index + 1)
++        fail($sformatf("%s: %0d decisions, expected the older alone", what, next_rc_index - index));
++    end else if (next_rc_index != index + 2) begin
++      fail($sformatf("%s: %0d decisions, expected both", what, next_rc_index - index));
++    end
++    expect_kind(index, first_kind, what);
++    if (second_kind >= 0)
++      expect_kind(index + 1, second_kind, what);
++    $display("pair on %0d credits: %s: %s, then %s, requests in cycles %0d and %0d", credit, what,
++             kind_name(index), kind_name(index + 1), rc_visible_edge.exists(index) ? rc_visible_edge[index] : -1,
++             rc_visible_edge.exists(index + 1) ? rc_visible_edge[index + 1] : -1);
++  endtask
++
++  // Pairs of cache hits held by a credit stall, on the entries at ack + 1,
++  // ack + 2 and ack
++  task automatic case_pair_credits();
++    data_block acked_entry;
++    data_block unacked_entry [2];
++    int        index;
++    fresh_period(3 * 17);
++    partner_hold_credits = 1;
++    acked_entry = make_block(0, '0);
++    queue_segment(0, acked_entry, 0);
++    wait_decided(400);
++    cycles(200);
++    partner_hold_acks = 1;
++    for (int k = 0; k < 2; k++) begin
++      unacked_entry[k] = make_block(0, '0);
++      queue_segment(0, unacked_entry[k], 0);
++    end
++    wait_decided(400);
++    cycles(100);
++    if (link_ack_index != 0 || model.next_index != 3)
++      fail($sformatf("pair setup: ack %0d and %0d decisions, expected 0 and 3", link_ack_index, model.next_index));
++
++    pair_on_credit(unacked_entry[0], acked_entry, 18, KIND_DATA, KIND_REF, "ack + 1 then ack");
++    index = model.next_index;
++    queue_segment(0, acked_entry, 0);
++    cycles(80);
++    if (next_rc_index != index)
++      fail("pair on 18 credits: a reference decided after the pair, so the pair took less than 18");
++    partner_send_credit(1);
++    cycles(60);
++    expect_kind(index, KIND_REF, "reference on the credit after the pair");
++    pair_on_credit(acked_entry, unacked_entry[0], 18, KIND_REF, KIND_DATA, "ack then ack + 1");
++    pair_on_credit(unacked_entry[0], unacked_entry[1], 34, KIND_DATA, KIND_DATA, "ack + 1 then ack + 2");
++
++    // 17 credits: the older goes alone, and the younger waits for its own
++    index = model.next_index;
++    pair_on_credit(unacked_entry[0], acked_entry, 17, KIND_DATA, -1, "ack + 1 then ack");
++    partner_send_credit(1);
++    cycles(60);
++    expect_kind(index + 1, KIND_REF, "younger of the split pair on one more credit");
++    index = model.next_index;
++    pair_on_credit(unacked_entry[0], unacked_entry[1], 17, KIND_DATA, -1, "ack + 1 then ack + 2");
++    partner_send_credit(16);
++    cycles(60);
++    if (next_rc_index != index + 1)
++      fail("split pair: the younger data frame decided on 16 credits");
++    partner_send_credit(1);
++    cycles(60);
++    expect_kind(index + 1, KIND_DATA, "younger of the split pair on 17 credits");
++    $display("pair on 17 credits: younger decided in cycle %0d after the rest of its credit",
++             rc_visible_edge.exists(index + 1) ? rc_visible_edge[index + 1] - 2 : -1);
++
++    // With 18 credits a wrong flag on head 1 only splits the pair, and the
++    // younger is then judged as head 0. On 34 credits the pair stays
++    // together and leaves 16.
++    pair_on_credit(unacked_entry[0], acked_entry, 34, KIND_DATA, KIND_REF, "ack + 1 then ack");
++    index = model.next_index;
++    queue_segment(0, unacked_entry[1], 0);
++    cycles(80);
++    if (next_rc_index != index)
++      fail("pair on 34 credits: a data frame decided on what the pair left, so it took less than 18");
++    partner_send_credit(1);
++    cycles(60);
++    expect_kind(index, KIND_DATA, "data frame on the credit after the pair");
++
++    partner_hold_acks    = 0;
++    partner_hold_credits = 0;
++    partner_send_credit(200);
++    drain(8000);
 +  endtask
 +
 +  task automatic test_ackrule();
@@ -727,6 +977,8 @@
 +    rule_set(1);
 +    case_same_cycle(34);
 +    case_same_cycle(18);
++    case_pair_credits();
++    case_outstanding_edge();
 +    case_crossing();
 +    case_crc_error();
 +    case_wrap();

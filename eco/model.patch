@@ -414,7 +414,7 @@
      endfunction
 --- /dev/null
 +++ b/tb/dwm_ack_rule.sv
-@@ -0,0 +1,213 @@
+@@ -0,0 +1,253 @@
 +// ============================================================================
 +// dwm_ack_rule.sv     Rev B acknowledgment rule of the model
 +// ============================================================================
@@ -428,6 +428,12 @@
 +  localparam int DECIDE_AFTER  = 7;
 +  localparam int ACK_TO_RULE   = 3;
 +  localparam int WINDOW_REACH  = 32;
++
++  // A stored number s is unacknowledged when (s - ack - 1) mod 2^16 lies
++  // below UNACKED_SPAN. The outstanding limit keeps next - ack - 1 within
++  // OUTSTANDING_SPAN, so that every unacknowledged number is inside the span.
++  localparam int UNACKED_SPAN     = 512;
++  localparam int OUTSTANDING_SPAN = 512;
 +
 +  // An insert registers its write address 3 cycles after its decision D or
 +  // after the write of the insert ahead of it in the bank, one cycle later for
@@ -453,8 +459,8 @@
 +
 +  // The bench bounds the cycle D of each decision: from 7 cycles after its
 +  // last beat to 2 cycles before the first port that shows it. The rule uses
-+  // the acknowledgment of ACK messages up to D-3 and next_seq at D, which is
-+  // the index of the decision or of the older one in the same cycle.
++  // the acknowledgment of the messages up to D-3, so a verdict holds only
++  // when every acknowledgment in that span gives it.
 +  class ack_rule_judge extends decide_rule;
 +    bit          enabled;
 +    int          ack_index [HISTORY];
@@ -469,6 +475,11 @@
 +    int          bank [HISTORY];
 +    bit          full [HISTORY];
 +    int          either_verdicts;
++    int          span_checks;
++    int          span_unknown;
++    int          widest_span;
++    int          widest_index;
++    string       violations [$];
 +
 +    function new();
 +      enabled       = 1;
@@ -522,23 +533,57 @@
 +        can_be_off = 1;
 +    endfunction
 +
-+    static function bit unacked(logic [15:0] stored, logic [15:0] ack, logic [15:0] next);
++    static function bit unacked(logic [15:0] stored, logic [15:0] ack);
 +      logic [15:0] distance;
-+      logic [15:0] range;
 +      distance = stored - ack - 16'd1;
-+      range    = next - ack - 16'd1;
-+      return distance < range;
++      return distance < 16'(UNACKED_SPAN);
 +    endfunction
 +
-+    // 1 or 0 when both values of next_seq agree, else 2
-+    static function int unacked_either(logic [15:0] stored, logic [15:0] ack, int index);
-+      bit older;
-+      bit younger;
-+      older   = unacked(stored, ack, index[15:0]);
-+      younger = unacked(stored, ack, 16'(index - 1));
-+      if (older == younger)
-+        return int'(older);
-+      return 2;
++    // 1 or 0 when every acknowledgment of ticks first to last agrees, else 2
++    function int unacked_over(logic [15:0] stored, longint first, longint last);
++      bit seen_unacked;
++      bit seen_acked;
++      int previous;
++      if (!ack_known(first) || !ack_known(last))
++        return 2;
++      seen_unacked = 0;
++      seen_acked   = 0;
++      previous     = ack_index[first % HISTORY] + 1;
++      for (longint tick = first; tick <= last; tick++) begin
++        if (ack_index[tick % HISTORY] == previous)
++          continue;
++        previous = ack_index[tick % HISTORY];
++        if (unacked(stored, 16'(previous)))
++          seen_unacked = 1;
++        else
++          seen_acked = 1;
++        if (seen_unacked && seen_acked)
++          return 2;
++      end
++      return seen_unacked ? 1 : 0;
++    endfunction
++
++    // next - ack - 1 <= 512 at every decision. The acknowledgment only rises
++    // within a core period, so the one of the latest cycle the decision can
++    // have taken is the most favourable, and a miss there is a miss at D.
++    function void check_span(decision result, longint hi);
++      logic [15:0] span;
++      longint      tick;
++      tick = hi - ACK_TO_RULE;
++      if (!ack_known(tick)) begin
++        span_unknown++;
++        return;
++      end
++      span = 16'(result.index - ack_index[tick % HISTORY] - 1);
++      span_checks++;
++      if (int'(span) > widest_span) begin
++        widest_span  = int'(span);
++        widest_index = result.index;
++      end
++      if (int'(span) > OUTSTANDING_SPAN)
++        violations.push_back($sformatf(
++          "model: decision %0d (seq %h) with ack %h by cycle %0d: next - ack - 1 = %0d, over %0d",
++          result.index, result.index[15:0], 16'(ack_index[tick % HISTORY]), hi, span, OUTSTANDING_SPAN));
 +    endfunction
 +
 +    // Latest cycle, bank and kind of each decision, for the inserts it makes
@@ -551,6 +596,7 @@
 +      last_edge[slot] = result.segment.last_edge;
 +      bank[slot]      = result.segment.block.bank();
 +      full[slot]      = result.kind == KIND_DATA;
++      check_span(result, latest[slot]);
 +    endfunction
 +
 +    // A lookup reads the replaced entry only when it registers its bank
@@ -590,8 +636,7 @@
 +      longint hi;
 +      bit     can_be_on;
 +      bit     can_be_off;
-+      int     at_end;
-+      int     at_start;
++      int     judged;
 +      int     when_on;
 +      if (!enabled)
 +        return RULE_REFERENCE;
@@ -606,15 +651,10 @@
 +      if (!can_be_on)
 +        return RULE_REFERENCE;
 +
-+      at_end   = ack_known(hi - ACK_TO_RULE)
-+                 ? unacked_either(stored_seq, 16'(ack_index[(hi - ACK_TO_RULE) % HISTORY]), result.index)
-+                 : 2;
-+      at_start = ack_known(lo - ACK_TO_RULE)
-+                 ? unacked_either(stored_seq, 16'(ack_index[(lo - ACK_TO_RULE) % HISTORY]), result.index)
-+                 : 2;
-+      if (at_end == 1)
++      judged = unacked_over(stored_seq, lo - ACK_TO_RULE, hi - ACK_TO_RULE);
++      if (judged == 1)
 +        when_on = RULE_FULL;
-+      else if (at_start == 0 && result.index - origin > WINDOW_REACH)
++      else if (judged == 0 && result.index - origin > WINDOW_REACH)
 +        when_on = RULE_REFERENCE;
 +      else
 +        when_on = RULE_EITHER;
