@@ -52,6 +52,7 @@ set before [cell_state]
 source flow/eco_patch.tcl
 source flow/eco_prove.tcl
 source flow/eco_rule.tcl
+source flow/eco_expand.tcl
 source flow/eco_logic.tcl
 
 eco_read_database
@@ -442,9 +443,73 @@ dict for {name net} $reroute {
 }
 puts "eco: [dict size $reroute] nets rerouted"
 global_route -end_incremental -allow_congestion
+write_db $eco/groute.odb
+
+# ----------------------------------------------------------------------
+#  Timing after the global route
+# ----------------------------------------------------------------------
+
+# Rerouted and new nets get global-route parasitics, every other net
+# keeps rev A's extracted ones, read from a copy of the SPEF without the
+# rerouted nets.
+proc spef_without {input output nets} {
+    set in [open $input]
+    set out [open $output w]
+    set names {}
+    set skip 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            dict set names $index [string map {\\ {}} $name]
+        } elseif {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+            set skip [expr {[dict exists $names $index] && [dict exists $nets [dict get $names $index]]}]
+            incr dropped $skip
+        }
+        if {!$skip} {
+            puts $out $line
+        }
+        if {$skip && $line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $in
+    close $out
+    return $dropped
+}
+
+estimate_parasitics -global_routing
+set dropped [spef_without $spef $eco/groute_kept.spef $reroute]
+foreach corner $corners {
+    read_spef -corner $corner $eco/groute_kept.spef
+}
+file delete $eco/groute_kept.spef
+
+set timing_groute [decide_slack]
+report_checks -path_delay max -corner slow -digits 1 -to [get_cells u_decide.*] > $reports/eco_groute_path.rpt
+report_checks -path_delay max -corner slow -digits 1 -path_group clk >> $reports/eco_groute_path.rpt
+foreach corner $corners {
+    report_checks -path_delay min -corner $corner -digits 1 >> $reports/eco_groute_path.rpt
+}
+set lines [list "decide cycle, slow setup, rev A extracted: $timing_before" \
+    "decide cycle, slow setup, after global route: $timing_groute" \
+    "$dropped rerouted nets on global-route parasitics, the others extracted"]
+foreach corner $corners {
+    foreach {check side} {setup -max hold -min} {
+        lappend lines [format "%-5s %-5s WNS %7.1f ps, TNS %9.1f ps" $corner $check \
+            [sta::worst_slack -corner $corner $side] [sta::total_negative_slack -corner $corner $side]]
+    }
+}
+set file [open $reports/eco_groute.rpt w]
+puts $file [join $lines \n]
+close $file
+puts "eco: after global route, decide cycle $timing_groute"
 
 # The detailed route runs in sessions of its own (eco_route.tcl), which
-# read this database.
+# read this database. It is written only with the decide cycle met, or
+# with ECO_ROUTE_ANYWAY set, to route a miss for its record.
+if {[lindex $timing_groute 0] < 0 && ![info exists ::env(ECO_ROUTE_ANYWAY)]} {
+    error "eco: the decide cycle misses after global route ([lindex $timing_groute 0] ps)"
+}
 write_db $eco/placed.odb
 
 # ----------------------------------------------------------------------

@@ -229,75 +229,154 @@ proc logic_readback {ack_rule} {
 #  Decide rule
 # ----------------------------------------------------------------------
 
-# The compares are ripple chains of majority cells, instanced as such so
-# that ABC keeps them small: a > b is the carry of a + ~b. Rev A keeps
-# both polarities of ack_seq_q and one of next_seq, which sets the
-# chains' inputs.
-proc logic_chain {name first last} {
-    set maj MAJx2_ASAP7_75t_R
-    lassign $first cell a b
-    lappend ::logic_lines "wire ${name}_0;" "$cell ${name}_c0 (.A($a), .B($b), .Y(${name}_0));"
-    set bit 1
-    foreach pair $last {
-        lassign $pair a b
-        lappend ::logic_lines "wire ${name}_$bit;" \
-            "$maj ${name}_c$bit (.A($a), .B($b), .C(${name}_[expr {$bit - 1}]), .Y(${name}_$bit));"
-        incr bit
+# Database bus of register outputs as a Verilog concatenation, most
+# significant bit first, in true polarity (the scan flops have QN only)
+proc logic_bus {registers} {
+    return "~{[join [lmap inst [lreverse $registers] {logic_input [dict get $::Dout($inst) QN]}] {, }]}"
+}
+
+# Instance of a cell in the new logic, whose Y pin drives a new wire
+proc logic_cell {master name pins} {
+    set connections [lmap {pin wire} $pins {set pin ".$pin\($wire\)"}]
+    lappend ::logic_lines "wire $name;" \
+        "${master}_ASAP7_75t_R ${name}_cell ([join $connections {, }], .Y($name));"
+    return $name
+}
+
+# Unacknowledged flags of the heads from the slot registers. A stored
+# number s is unacknowledged when s[15:9] equals ack[15:9] + b, with the
+# borrow b = 1 when s[8:0] <= ack[8:0]. The cells are instanced, so that
+# the compare keeps a depth of three gates and its size is known: the
+# low bits as the carry c of s + ~ack with 3-bit lookahead, both equalities
+# of the high bits, and f = c ? (s == ack) : (s == ack + 1) at the top.
+# s == ack + 1 holds when s ^ ack equals ack ^ (ack + 1), whose bit i is
+# the AND of the ack bits below i, so no adder is in series.
+proc logic_unacked {} {
+    global rule
+    set ack_qn [lmap inst $rule(ack) {logic_input [dict get $::Dout($inst) QN]}]
+    # mask bit i is the AND of ack bits 9 to 9 + i - 1, at most two gates
+    # from the flops, each driving the four slots
+    lassign [lrange $ack_qn 9 14] q0 q1 q2 q3 q4 q5
+    set pair01 [logic_cell NOR2x2 r_m01 [list A $q0 B $q1]]
+    set pair23 [logic_cell NOR2x1 r_m23 [list A $q2 B $q3]]
+    set mask [list {} [logic_cell INVx2 r_mask1 [list A $q0]] $pair01 \
+        [logic_cell AND2x4 r_mask3 [list A $pair01 B [logic_cell INVx1 r_m2 [list A $q2]]]] \
+        [logic_cell AND2x4 r_mask4 [list A $pair01 B $pair23]] \
+        [logic_cell AND3x2 r_mask5 [list A $pair01 B $pair23 C [logic_cell INVx1 r_m4 [list A $q4]]]] \
+        [logic_cell AND3x2 r_mask6 [list A $pair01 B $pair23 C [logic_cell NOR2x1 r_m45 [list A $q4 B $q5]]]]]
+    set ack_far $ack_qn
+    foreach bit {9 10 11} {
+        lset ack_far $bit [logic_cell BUFx2 r_ab$bit [list A [lindex $ack_qn $bit]]]
     }
-    return ${name}_[expr {$bit - 1}]
+    set ack {}
+    for {set bit 0} {$bit < 9} {incr bit} {
+        lappend ack [logic_cell INVx2 r_a$bit [list A [lindex $ack_qn $bit]]]
+    }
+
+    set flags {}
+    set slot 0
+    foreach bits $rule(slots) {
+        set s_qn [lmap inst $bits {logic_input [dict get $::Dout($inst) QN]}]
+        set n r$slot
+        set generate {}
+        set propagate {}
+        for {set bit 0} {$bit < 9} {incr bit} {
+            lappend generate [logic_cell NOR2x1 ${n}_g$bit [list A [lindex $s_qn $bit] B [lindex $ack $bit]]]
+            lappend propagate [logic_cell NAND2x1 ${n}_p$bit [list A [lindex $s_qn $bit] B [lindex $ack $bit]]]
+        }
+        set group_g {}
+        set group_p {}
+        for {set group 0} {$group < 3} {incr group} {
+            lassign [lrange $generate [expr {3 * $group}] [expr {3 * $group + 2}]] g0 g1 g2
+            lassign [lrange $propagate [expr {3 * $group}] [expr {3 * $group + 2}]] p0 p1 p2
+            lappend group_g [logic_cell AO322x2 ${n}_gg$group [list A1 $p2 A2 $p1 A3 $g0 B1 $p2 B2 $g1 C1 $g2 C2 $g2]]
+            if {$group > 0} {
+                lappend group_p [logic_cell AND3x1 ${n}_gp$group [list A $p2 B $p1 C $p0]]
+            } else {
+                lappend group_p {}
+            }
+        }
+        lassign $group_g g0 g1 g2
+        lassign $group_p - p1 p2
+        set carry [logic_cell AO322x2 ${n}_c [list A1 $p2 A2 $p1 A3 $g0 B1 $p2 B2 $g1 C1 $g2 C2 $g2]]
+        set carry_n [logic_cell INVx1 ${n}_cn [list A $carry]]
+
+        set same {}
+        set next {}
+        for {set bit 9} {$bit < 16} {incr bit} {
+            set equal [logic_cell XNOR2x1 ${n}_e$bit [list A [lindex $s_qn $bit] B [lindex $ack_far $bit]]]
+            lappend same $equal
+            if {$bit == 9} {
+                lappend next [logic_cell INVx1 ${n}_n$bit [list A $equal]]
+            } else {
+                lappend next [logic_cell XOR2x1 ${n}_n$bit [list A $equal B [lindex $mask [expr {$bit - 9}]]]]
+            }
+        }
+        set same_low [logic_cell AND4x1 ${n}_el [list A [lindex $same 0] B [lindex $same 1] C [lindex $same 2] D [lindex $same 3]]]
+        set same_high [logic_cell AND3x1 ${n}_eh [list A [lindex $same 4] B [lindex $same 5] C [lindex $same 6]]]
+        set next_low [logic_cell AND4x1 ${n}_nl [list A [lindex $next 0] B [lindex $next 1] C [lindex $next 2] D [lindex $next 3]]]
+        set next_high [logic_cell AND3x1 ${n}_nh [list A [lindex $next 4] B [lindex $next 5] C [lindex $next 6]]]
+        lappend flags [logic_cell AO33x2 ${n}_f [list A1 $carry A2 $same_low A3 $same_high \
+            B1 $carry_n B2 $next_low B3 $next_high]]
+        incr slot
+    }
+
+    # read pointer and rule first, then the slot flags: head k reads slot
+    # j by read bit j - k
+    set rule_qn [logic_input [dict get $::Dout($::rule(rule)) QN]]
+    set read {}
+    set slot 0
+    foreach inst $rule(read) {
+        lappend read [logic_cell NOR2x1 r_rr$slot [list A [logic_input [dict get $::Dout($inst) QN]] B $rule_qn]]
+        incr slot
+    }
+    foreach k {0 1} {
+        set pairs {}
+        for {set slot 0} {$slot < 4} {incr slot} {
+            lappend pairs [lindex $read [expr {($slot - $k + 4) % 4}]] [lindex $flags $slot]
+        }
+        lassign $pairs r0 f0 r1 f1 r2 f2 r3 f3
+        logic_cell AO22x2 r_t$k [list A1 $r0 A2 $f0 B1 $r1 B2 $f1]
+        logic_cell AO22x2 r_v$k [list A1 $r2 A2 $f2 B1 $r3 B2 $f3]
+        logic_cell OR2x4 e_u$k [list A r_t$k B r_v$k]
+        logic_cell INVx3 e_u${k}n [list A e_u$k]
+    }
 }
 
 proc logic_rule {moved flop} {
-    global rule
-    set and AND2x2_ASAP7_75t_R
-    set or  OR2x2_ASAP7_75t_R
-    set ack_qn  [lmap inst $rule(ack)  {logic_input [dict get $::Dout($inst) QN]}]
-    set next_qn [lmap inst $rule(next) {logic_input [dict get $::Dout($inst) QN]}]
-    set ack {}
-    foreach inst $rule(ack) qn $ack_qn {
-        set true ""
-        foreach load $::Dloads([dict get $::Dout($inst) QN]) {
-            if {[string match INV* $::Dmaster([lindex $load 0])]} {
-                set true [logic_input [dict get $::Dout([lindex $load 0]) Y]]
-            }
-        }
-        if {$true eq ""} {
-            set true r_ack[llength $ack]
-            lappend ::logic_lines "wire $true = ~$qn;"
-        }
-        lappend ack $true
-    }
-
-    # ack_seq_q >= next_seq, and per entry s > ack_seq_q and ~(s < next_seq)
-    set pairs [lmap n [lrange $next_qn 1 end] a [lrange $ack 1 end] {list $n $a}]
-    set wraps [logic_chain r_wraps [list $or [lindex $next_qn 0] [lindex $ack 0]] $pairs]
-    foreach k {0 1} {
-        set reference [lmap net $rule(ref$k) {logic_input $net}]
-        set pairs [lmap s [lrange $reference 1 end] a [lrange $ack_qn 1 end] {list $s $a}]
-        set above [logic_chain r_above$k [list $and [lindex $reference 0] [lindex $ack_qn 0]] $pairs]
-        set pairs [lmap n [lrange $next_qn 1 end] s [lrange $reference 1 end] {list $n $s}]
-        set not_below [logic_chain r_below$k [list $or [lindex $next_qn 0] [lindex $reference 0]] $pairs]
-        lappend ::logic_lines "wire r_u$k = $wraps ? ($above | ~$not_below) : ($above & ~$not_below);"
-    }
+    global rule expand
     lappend ::logic_lines "wire r_rule = ~[logic_input [dict get $::Dout($flop) QN]];"
     dict for {flag inst} $rule(flags) {
         lappend ::logic_lines "wire r_$flag = ~[logic_input [dict get $::Dout($inst) QN]];"
     }
-    lappend ::logic_lines {*}[rule_virtual_lines r]
+    logic_unacked
 
-    # one output for each function that a moved load reads
+    # the virtual region once for each value of the flags
+    foreach c {00 01 10 11} {
+        lappend ::logic_lines "wire c${c}_rule = r_rule;" \
+            "wire c${c}_u0 = 1'b[string index $c 0];" "wire c${c}_u1 = 1'b[string index $c 1];"
+        dict for {flag inst} $rule(flags) {
+            lappend ::logic_lines "wire c${c}_$flag = r_$flag;"
+        }
+        lappend ::logic_lines {*}[rule_virtual_lines c$c]
+        set ::expand_map($c) $rule(virtual)
+    }
+
+    expand_plan $moved
+    set result [expand_lines]
+
+    # moved loads that the flags do not reach, one output for each function
     array set table $rule(table)
     set outputs {}
-    set result {}
-    foreach load $moved {
+    foreach load $expand(early) {
         lassign $load inst pin net
         set function $table($net)
         if {![dict exists $outputs $function]} {
-            dict set outputs $function [logic_output [list rule $function] [dict get $rule(virtual) $net]]
+            dict set outputs $function [logic_output [list rule $function] [expand_virtual $net 00]]
         }
         lappend result [list $inst $pin [dict get $outputs $function]]
     }
-    puts "eco: the rule drives [llength $moved] loads from [dict size $outputs] new nets"
+    puts "eco: the rule drives [llength $result] loads, [llength $expand(early)] of them from [dict size $outputs] early nets"
     return $result
 }
 
@@ -323,7 +402,8 @@ proc logic_write {path} {
 }
 
 # The settings of rev A's synthesis (flow/config.mk): slow corner, LVT
-# and RVT, the ORFS speed script at 1000 ps and the same cells barred.
+# and RVT and the same cells barred, with the ORFS area script, since the
+# instanced compare and selects hold every late path.
 proc logic_synthesize {dir} {
     set lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     set liberty {}
@@ -348,7 +428,7 @@ proc logic_synthesize {dir} {
     puts $file "synth -top eco_logic -flatten -noabc"
     puts $file "opt -purge"
     puts $file "setundef -zero"
-    puts $file "abc -script $::env(FLOW_HOME)/scripts/abc_speed.script [join [lmap path $liberty {set path "-liberty $path"}]] [join [lmap cell $dont_use {set cell "-dont_use $cell"}]] -constr $dir/abc.constr -D 1000"
+    puts $file "abc -script $::env(FLOW_HOME)/scripts/abc_area.script [join [lmap path $liberty {set path "-liberty $path"}]] [join [lmap cell $dont_use {set cell "-dont_use $cell"}]] -constr $dir/abc.constr -D 1000"
     puts $file "opt_clean -purge"
     puts $file "tee -o $dir/logic_stat.txt stat"
     puts $file "write_verilog -noattr -noexpr $dir/eco_logic_mapped.v"

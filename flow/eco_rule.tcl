@@ -86,14 +86,41 @@ proc rule_phi {x mask} {
         c1 [expr {$c1 & ~($rule & ($w1 | $u1 | ($o & ~($w0 | $c0)))) & $mask}]]
 }
 
-# a > b on bit-sliced words, by the carry of a + ~b
-proc rule_greater {a b} {
-    set carry 0
-    foreach x $a y $b {
-        set inverse [expr {$y ^ $::eco_mask}]
-        set carry [expr {($x & $inverse) | ($x & $carry) | ($inverse & $carry)}]
+# Unacknowledged flags of both heads on bit-sliced words: a slot's
+# number s is unacknowledged when the top seven bits of s + ~ack, which
+# is s - ack - 1, are zero, and head k reads slot j by read bit j - k.
+proc rule_unacked_words {} {
+    global rule
+    set mask $::eco_mask
+    set ack [lmap inst $rule(ack) {rule_q $inst}]
+    set flags {}
+    foreach bits $rule(slots) {
+        set carry 0
+        set high 0
+        set index 0
+        foreach inst $bits a $ack {
+            set s [rule_q $inst]
+            set inverse [expr {$a ^ $mask}]
+            set sum [expr {$s ^ $inverse ^ $carry}]
+            set carry [expr {($s & $inverse) | ($s & $carry) | ($inverse & $carry)}]
+            if {$index >= 9} {
+                set high [expr {$high | $sum}]
+            }
+            incr index
+        }
+        lappend flags [expr {$high ^ $mask}]
     }
-    return $carry
+    set read [lmap inst $rule(read) {rule_q $inst}]
+    set result {}
+    foreach k {0 1} {
+        set value 0
+        for {set slot 0} {$slot < 4} {incr slot} {
+            set select [lindex $read [expr {($slot - $k + 4) % 4}]]
+            set value [expr {$value | ($select & [lindex $flags $slot])}]
+        }
+        lappend result $value
+    }
+    return $result
 }
 
 # ----------------------------------------------------------------------
@@ -135,10 +162,18 @@ proc rule_setup {} {
     if {$rule(rule) eq ""} {
         error "eco: the netlist has no u_cfg.ack_rule"
     }
-    set rule(ack)  [rule_bus u_decide.ack_seq_q]
-    set rule(next) [rule_bus u_decide.next_seq]
-    foreach k {0 1} {
-        set rule(ref$k) [lmap inst [rule_bus u_decide.push${k}_reference] {set ::Dend($inst/D)}]
+    # the stored numbers of the result slots, the read pointer (named
+    # after the head 0 select) and the registered acknowledgment
+    set rule(ack) [rule_bus u_decide.ack_seq_q]
+    set rule(slots) {}
+    set rule(read) {}
+    for {set slot 0} {$slot < 4} {incr slot} {
+        set bits {}
+        for {set bit 1} {$bit <= 16} {incr bit} {
+            lappend bits [rule_register "u_cache.u_result.g_slot\[$slot\].fixed_reg\[$bit\]"]
+        }
+        lappend rule(slots) $bits
+        lappend rule(read) [rule_register "u_cache.u_result.g_choice\[0\].g_head\[0\].slot\[$slot\]"]
     }
 
     # Exhaustive truth tables over the flags, the rule and both
@@ -215,6 +250,8 @@ proc rule_setup {} {
     }
     puts "eco: rev A hit0, hit1 and older_hit1 equal the rev B match on all 512 inputs"
     set rule(table) [array get table]
+    set rule(x) $x
+    set rule(mask) $mask
 
     # loads outside the region, and the logic behind them
     set rule(boundary) {}
@@ -347,16 +384,10 @@ proc rule_snapshot {seed {counterexample {}}} {
     eco_simulate B
     eco_simulate D
 
-    set ack  [lmap inst $rule(ack) {rule_q $inst}]
-    set next [lmap inst $rule(next) {rule_q $inst}]
-    set wraps [expr {[rule_greater $next $ack] ^ $mask}]
     set x [dict create rule [expr {[eco_leaf $rule(rule)/QN] ^ $mask}]]
-    foreach k {0 1} {
-        set reference [lmap net $rule(ref$k) {set ::Dsig($net)}]
-        set above [rule_greater $reference $ack]
-        set below [rule_greater $next $reference]
-        dict set x u$k [expr {(($above & $below) & ~$wraps | ($above | $below) & $wraps) & $mask}]
-    }
+    lassign [rule_unacked_words] u0 u1
+    dict set x u0 $u0
+    dict set x u1 $u1
     dict for {flag inst} $rule(flags) {
         dict set x $flag [rule_q $inst]
     }
@@ -526,18 +557,21 @@ proc rule_behaviour {} {
     set lines {}
     set q {{inst} {return "~[prove_leaf $inst/QN]"}}
     lappend lines "wire \[15:0\] v_ack = {[join [lmap inst [lreverse $rule(ack)] {apply $q $inst}] ,]};"
-    lappend lines "wire \[15:0\] v_next = {[join [lmap inst [lreverse $rule(next)] {apply $q $inst}] ,]};"
-    foreach k {0 1} {
-        lappend lines "wire \[15:0\] v_ref$k = {[join [lmap net [lreverse $rule(ref$k)] {prove_wire $net}] ,]};"
+    lappend lines "wire \[3:0\] v_read = {[join [lmap inst [lreverse $rule(read)] {apply $q $inst}] ,]};"
+    set slot 0
+    foreach bits $rule(slots) {
+        lappend lines "wire \[15:0\] v_s$slot = {[join [lmap inst [lreverse $bits] {apply $q $inst}] ,]};"
+        lappend lines "wire \[15:0\] v_d$slot = v_s$slot - v_ack - 16'd1;"
+        lappend lines "wire v_f$slot = v_d$slot\[15:9\] == 7'd0;"
+        incr slot
     }
+    lappend lines "wire \[3:0\] v_f = {v_f3, v_f2, v_f1, v_f0};"
     lappend lines "wire v_rule = ~[prove_leaf $rule(rule)/QN];"
     dict for {flag inst} $rule(flags) {
         lappend lines "wire v_$flag = [apply $q $inst];"
     }
-    lappend lines "wire v_wraps = v_ack >= v_next;"
-    foreach k {0 1} {
-        lappend lines "wire v_u$k = v_wraps ? (v_ref$k > v_ack || v_ref$k < v_next) : (v_ref$k > v_ack && v_ref$k < v_next);"
-    }
+    lappend lines "wire v_u0 = |(v_read & v_f);"
+    lappend lines "wire v_u1 = |({v_read\[2:0\], v_read\[3\]} & v_f);"
     lappend lines {*}[rule_virtual_lines v]
     return $lines
 }
@@ -590,7 +624,7 @@ proc rule_prove {dir moved} {
         lassign $load inst pin net
         dict set override $inst $pin [dict get $rule(virtual) $net]
     }
-    set gate [prove_cones D [concat [lmap key $rule(endpoints) {set ::Dend($key)}] $rule(ref0) $rule(ref1)] $override]
+    set gate [prove_cones D [lmap key $rule(endpoints) {set ::Dend($key)}] $override]
     set outputs {}
     foreach key $rule(endpoints) {
         lassign [split [regsub {/([^/]+)$} $key { \1}]] inst pin

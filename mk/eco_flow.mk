@@ -39,7 +39,7 @@ $(ECO)/synth.v: $(ECO_JSON) flow/config.mk constraints/func.sdc
 #  Patch, placement and incremental route
 # ----------------------------------------------------------------------
 
-ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/eco_patch.tcl flow/eco_prove.tcl flow/eco_rule.tcl \
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/eco_patch.tcl flow/eco_prove.tcl flow/eco_rule.tcl flow/eco_expand.tcl \
                flow/eco_logic.tcl flow/eco_timing.tcl constraints/func.sdc
 
 # The rev A database is no prerequisite, to keep this target from
@@ -154,7 +154,9 @@ eco-check-selftest: eco-check-case-limit eco-check-case-clock eco-check-case-mis
 # The ECO on rev A's final database, its GDS and views, then the sign-off
 # command on rev B's configuration and the project's own scripts on the
 # patched database and RTL. The ECO's own check and timing report come
-# last. Each part after the ECO runs even when an earlier one fails.
+# last. Each part after the ECO runs even when an earlier one fails. The
+# own decide-cycle check holds rev B to the sign-off requirement of 0 ps,
+# since rev A's 150 ps bar is its provision for this change.
 ECO_SIGNOFF := $(ECO)/signoff
 
 .PHONY: signoff-revb
@@ -168,7 +170,7 @@ signoff-revb: $(ECO_BASE)
 	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) -j 8 --record --out $(ECO_SIGNOFF) 2>&1 | tee $(ECO)/logs/signoff.log || status=1; \
 	SCAN_WORK=$(ECO)/scan tests/scan_shift.sh $(ECO)/final.odb 2>&1 | tee $(ECO)/logs/scan_shift.log || status=1; \
 	tests/four_state.sh $(ECO)/rtl/*.sv 2>&1 | tee $(ECO)/logs/four_state.log || status=1; \
-	$(MAKE) --no-print-directory own-checks BUILD=$(ECO) OWN_CHECKS_INPUT=$(ECO)/final.odb \
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO) OWN_CHECKS_INPUT=$(ECO)/final.odb OWN_DECIDE_SLACK_MIN_PS=0 \
 	    OWN_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef OWN_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	$(MAKE) --no-print-directory eco-report || status=1; \
