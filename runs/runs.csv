@@ -35,3 +35,11 @@ signoff-4,fa05158 (signoff-3 build folder; polish stage run by hand with the com
 eco-2,6047ba1 ECO stage on the final database of signoff-2,ECO detailed route (equivalence undecided),-1574.7,,-6.4,,0,,eco-2.rst
 signoff-5,0934480 (clean checkout; one make signoff without a stop),final,1.1,0,7.9,,0,,signoff-5.rst
 eco-3,6994152 and 2c98e02 (signoff-5 build folder; make signoff-revb),ECO final (rev B),-1582.5,-272.1,7.9,,0,,eco-3.rst
+eco-4-a2,d708b76 with the ECO scripts of attempt 2 (set point 1150 ps),ECO global route (rev B),-159.1,-14.313,-8.7,,,,eco-4.rst
+eco-4-a3-1,d708b76 with attempt 3 scripts (instanced compare; set point 1100 ps),ECO global route (rev B),-113.6,-3.674,-4.7,,,,eco-4.rst
+eco-4-a3-2,d708b76 with attempt 3 scripts (both-0 cofactor from rev A gates),ECO global route (rev B),-324.3,-27.942,-4.7,,,,eco-4.rst
+eco-4-a3-3,d708b76 with attempt 3 scripts (buffers passed through),ECO global route (rev B),-115.5,-7.547,-4.7,,,,eco-4.rst
+eco-4-a3-4,d708b76 with attempt 3 scripts (two-gate mask; late region copy),ECO global route (rev B),-48.4,-1.172,-4.7,,,,eco-4.rst
+eco-4-a3-5,d708b76 with attempt 3 scripts (head flag AO22 and OR2),ECO global route (rev B),-21.2,-0.119,-4.7,,,,eco-4.rst
+eco-4-a3-6,45ce605 (set point 1100 ps),ECO global route (rev B),1.1,0.0,-4.7,,,,eco-4.rst
+eco-4,45ce605 (signoff-5 build folder; make signoff-revb),ECO final (rev B),-644.4,-68.187,7.9,,0,,eco-4.rst
