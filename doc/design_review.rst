@@ -87,7 +87,8 @@ and runs/ holds the records of the flow runs.
      - In rev B, s counts as unacknowledged only when (s - ack - 1) mod 2^16 <
        (next - ack - 1) mod 2^16, a range of at most 512. Entries that alias
        into it are mirrored in full, which is safe, and the specification
-       states the residue.
+       states the residue. The fix of rev B's decide cycle later replaced
+       the bound by 512 (RB-2).
      - ``test=wrap`` in rev B (compare at the wrap, entries older than
        32,768 frames)
    * - DR-7
@@ -259,8 +260,9 @@ The ECO record is runs/eco-4.rst.
        global-route parasitics on every rerouted net and rev A's extracted
        parasitics on the others, and is routed only with the decide cycle
        met.
-     - Table of placement, global route, detailed route and sign-off
-       figures in the ECO record
+     - Table of global route, detailed route and sign-off figures in the
+       ECO record, which shows that attempt 3's judgement still timed the
+       new nets without parasitics (open)
    * - RB-6
      - CRC error for S = 100 with E = 110. If the reply's base were 99, the
        outstanding numbers would reach 620 while ack stays 99, and entry 620

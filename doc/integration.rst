@@ -201,10 +201,10 @@ of the configuration loop. Rev B is built by the ECO
 stage from rev A's routed database, and both are built by ``make signoff``.
 
 Rev A is the revision to instantiate. Rev B misses the 1.0 GHz setup
-target in its decide cycle, because the rule compares the head's stored
-sequence number after the head's slot select, which rev A does not
-register, and it is not signed off. The README gives both revisions'
-figures and what stays open.
+target in its decide cycle and adds more cells than the ECO allows, and it
+is not signed off. The README gives both revisions' figures and what stays
+open. Software must write CTRL by read-modify-write, so that a driver
+written for rev A does not clear ``ACK_RULE`` in rev B.
 
 
 10 Views
