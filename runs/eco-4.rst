@@ -35,7 +35,10 @@ own scripts               6           scan 16 of 16, four-state 55 of 55,
 
 ``make signoff-revb`` then ran once more in the same folder after
 signoff/pending gained the rows of section 6, with the database, GDS and
-views up to date.
+views up to date (40 minutes). It ended in ``SIGNOFF OPEN dwm_top-revb (not
+signed off): 26 passed; open: slack, goals``, with the same figures, scan
+16 of 16, four-state 55 of 55, own checks 6 of 7 and the ECO check failing
+on the listed misses.
 
 2 Path budget
 =============

@@ -11,7 +11,7 @@ The picture is the routed layout of rev A from run signoff-5 (made by `make layo
 Both revisions are built by `make signoff`. Rev A is signed off, and it is the revision to instantiate. Rev B, the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`, is built, routed and checked, but it is not signed off: its decide cycle misses the 1.0 GHz setup target and the ECO adds more cells than the 300 allowed (see below), which signoff/pending lists. `make signoff` therefore ends with a non-zero status, from rev B's part.
 
 - Rev A: `make signoff` from a clean checkout of commit 0934480 ran 2 h 51 min without a stop and ended in SIGNOFF PASS (runs/signoff-5.rst). Rev A's RTL, constraints, flow scripts and sign-off configuration are unchanged from there to the release commit.
-- Rev B: the rule is now judged from the result queue's slot registers, as (s - ack - 1) mod 2^16 < 512 (specification section 10). `make signoff-revb` ran the ECO at commit 45ce605 on signoff-5's final database, in a clone whose build folder is signoff-5's, and ended in SIGNOFF FAIL on the cell goal with slack open (runs/eco-4.rst). It ran again at bf995e4 with both listed in signoff/pending. The scan flush (16 of 16) and the four-state test (55 of 55) pass, and the own decide-cycle check and the ECO cell check fail on the listed misses.
+- Rev B: the rule is now judged from the result queue's slot registers, as (s - ack - 1) mod 2^16 < 512 (specification section 10). `make signoff-revb` ran the ECO at commit 45ce605 on signoff-5's final database, in a clone whose build folder is signoff-5's, and ended in SIGNOFF FAIL on the cell goal with slack open (runs/eco-4.rst). It ran again at bf995e4 with both listed in signoff/pending and ended in SIGNOFF OPEN (26 passed; slack and goals open). The scan flush (16 of 16) and the four-state test (55 of 55) pass, and the own decide-cycle check and the ECO cell check fail on the listed misses.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ The targets of the requirements are listed against the measured figures of both 
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | decide-cycle slack (own) | at least 150 ps at SS | 171.9 ps | **-644.4 ps against 0 ps for rev B; fails** |
 | clock latency spread (own bar) | at most 100 ps | 80.3 ps at SS, 64.7 ps at FF | 80.3 ps at SS, 68.9 ps at FF |
-| verdict | SIGNOFF PASS | SIGNOFF PASS (27 passed; lock not applicable in the clone) | SIGNOFF FAIL at 45ce605 (26 passed; goals failed, slack open); both listed in signoff/pending; not signed off |
+| verdict | SIGNOFF PASS | SIGNOFF PASS (27 passed; lock not applicable in the clone) | SIGNOFF OPEN at bf995e4 (26 passed; slack and goals open, listed in signoff/pending); not signed off |
 
 Rev A is signed off: the whole run ended in SIGNOFF PASS, with the scan flush (16 of 16), the four-state test (54 of 54) and the own target checks (7 of 7) passing. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst), and signoff-5 repeated every figure of signoff-4, so the flow is repeatable at 8 threads.
 
