@@ -449,40 +449,11 @@ write_db $eco/groute.odb
 #  Timing after the global route
 # ----------------------------------------------------------------------
 
-# Rerouted and new nets get global-route parasitics, every other net
-# keeps rev A's extracted ones, read from a copy of the SPEF without the
-# rerouted nets.
-proc spef_without {input output nets} {
-    set in [open $input]
-    set out [open $output w]
-    set names {}
-    set skip 0
-    set dropped 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-            dict set names $index [string map {\\ {}} $name]
-        } elseif {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
-            set skip [expr {[dict exists $names $index] && [dict exists $nets [dict get $names $index]]}]
-            incr dropped $skip
-        }
-        if {!$skip} {
-            puts $out $line
-        }
-        if {$skip && $line eq "*END"} {
-            set skip 0
-        }
-    }
-    close $in
-    close $out
-    return $dropped
-}
-
+# Every net gets global-route parasitics. Reading rev A's extracted
+# values back for the untouched nets replaced the estimates of the new
+# ones too, which left them without parasitics (runs/eco-4.rst).
 estimate_parasitics -global_routing
-set dropped [spef_without $spef $eco/groute_kept.spef $reroute]
-foreach corner $corners {
-    read_spef -corner $corner $eco/groute_kept.spef
-}
-file delete $eco/groute_kept.spef
+set dropped [dict size $reroute]
 
 set timing_groute [decide_slack]
 report_checks -path_delay max -corner slow -digits 1 -to [get_cells u_decide.*] > $reports/eco_groute_path.rpt
@@ -492,7 +463,7 @@ foreach corner $corners {
 }
 set lines [list "decide cycle, slow setup, rev A extracted: $timing_before" \
     "decide cycle, slow setup, after global route: $timing_groute" \
-    "$dropped rerouted nets on global-route parasitics, the others extracted"]
+    "every net on global-route parasitics ($dropped rerouted)"]
 foreach corner $corners {
     foreach {check side} {setup -max hold -min} {
         lappend lines [format "%-5s %-5s WNS %7.1f ps, TNS %9.1f ps" $corner $check \
@@ -507,7 +478,7 @@ puts "eco: after global route, decide cycle $timing_groute"
 # The detailed route runs in sessions of its own (eco_route.tcl), which
 # read this database. It is written only with the decide cycle met, or
 # with ECO_ROUTE_ANYWAY set, to route a miss for its record.
-if {[lindex $timing_groute 0] < 0 && ![info exists ::env(ECO_ROUTE_ANYWAY)]} {
+if {[lindex $timing_groute 0] < 0 && [expr {[info exists ::env(ECO_ROUTE_ANYWAY)] ? $::env(ECO_ROUTE_ANYWAY) eq "" : 1}]} {
     error "eco: the decide cycle misses after global route ([lindex $timing_groute 0] ps)"
 }
 write_db $eco/placed.odb

@@ -43,12 +43,17 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/eco_patch.tcl flow/eco_prove.tcl
                flow/eco_logic.tcl flow/eco_timing.tcl constraints/func.sdc
 
 # The rev A database is no prerequisite, to keep this target from
-# rebuilding the flow. A missing one stops it instead.
+# rebuilding the flow. A missing one stops it instead. The stage stops
+# before routing when the decide cycle misses after global route. Rev B's
+# miss is listed after three attempts, so the best attempt is routed for
+# hand-off, as ECO_ROUTE_ANYWAY=1 asks; set it empty to stop instead.
+ECO_ROUTE_ANYWAY ?= 1
 $(ECO)/placed.odb: $(ECO)/synth.v $(ECO_SCRIPTS)
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	@test -s $(ECO_BASE) || { echo "$(ECO_BASE) missing, run the flow first"; exit 1; }
 	rm -f $@
-	BUILD=$(BUILD) ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log
+	BUILD=$(BUILD) ECO_BASE=$(ECO_BASE) ECO_ROUTE_ANYWAY=$(ECO_ROUTE_ANYWAY) \
+	    $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log
 	test -s $@
 
 # Up to four sessions of the detailed route. One that stops on a pin

@@ -240,8 +240,17 @@ are listed in signoff/pending. Rev B is not signed off.
   the rerouted ones. The cell count cannot fall below about 230 with four
   compares, the flops and the head flags, which leaves about 70 cells for
   the expansion that the set point needs.
-- The global-route judgement of the stage is optimistic on new nets, as
-  section 3 describes, and has not been corrected.
+- The global-route judgement was corrected after the run: it now puts
+  global-route parasitics on every net instead of reading rev A's SPEF
+  back. Run again on the same database, it gave -569.5 ps on the decide
+  cycle from the same start point (``ack_seq_q[7]``), against -644.4 ps at
+  sign-off, so the miss would have been seen before routing. Its hold
+  figures (-72.5 ps at SS, -53.6 ps at FF) come from global-route
+  parasitics on rev A's clock nets and do not compare with sign-off's
+  +7.9 ps, so hold is judged at sign-off only. Since the miss is listed,
+  ``make signoff-revb`` routes the best attempt for hand-off
+  (``ECO_ROUTE_ANYWAY=1`` in mk/eco_flow.mk); the corrected stage itself has
+  not been through a full ``make signoff-revb``.
 - Item 11 of the work asked for one ``make signoff`` from an empty folder at
   the release commit. It was not run: rev A's part takes about three hours
   and the rebuild was left for a later session. This run reused rev A's

@@ -49,7 +49,7 @@ Rev B is not signed off. The rule now comes from one unacknowledged flag per res
 
 ## Known weaknesses
 
-- Rev B's decide cycle and size: the ECO places its cells at the mean of their neighbours and does not repair its new nets, and its global-route judgement reads rev A's SPEF after estimating the rerouted nets, which evidently leaves the new nets without parasitics (runs/eco-4.rst). Both are open, as is the cell limit, which four slot compares and the expansion exceed.
+- Rev B's decide cycle and size: the ECO places its cells at the mean of their neighbours and does not repair its new nets, and its global-route judgement read rev A's SPEF after estimating the rerouted nets, which left the new nets without parasitics. The judgement now estimates every net and gave -569.5 ps on the same database, but the corrected stage has not been through a full `make signoff-revb` (runs/eco-4.rst). The setup miss and the cell limit, which four slot compares and the expansion exceed, are open.
 - The release run asked for, one `make signoff` from an empty build folder at the release commit, was not made in this release. Rev B's run reused signoff-5's rev A database, whose inputs are unchanged.
 - The rtl check of both revisions is not a full proof: about 260 compare points in the lane hashes (`crc_term_q`, `fp_term_q`) rest on the command's 20,000 random cycles. The equiv check proves the final netlists against the synthesized ones in full.
 - The closure reroute moves clock wires near its changes, which moved one hold path by 20 ps in signoff-3; the polish stage repairs it. The incremental router stops on DRT-1231 on unchanged pins (once in signoff-5, on `u_decide.push1_crc[17]/D`) and is started again in a new session with the stuck pin's nets unrouted.
