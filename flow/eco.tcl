@@ -443,6 +443,102 @@ dict for {name net} $reroute {
 }
 puts "eco: [dict size $reroute] nets rerouted"
 global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------
+#  Setup repair of the new nets
+# ----------------------------------------------------------------------
+
+# The new cells sit at the mean of their neighbours and drive long nets
+# to the four slots and the decide logic (runs/eco-4.rst). Repair buffers
+# and sizes them on global-route parasitics. Every net that reaches no
+# new cell is held, and so is every rev A cell on held nets only, so that
+# nothing else changes. Rev A cells on the new nets may be sized, and the
+# record counts them; flops keep their size.
+estimate_parasitics -global_routing
+puts "eco: before setup repair, decide cycle [decide_slack]"
+
+set new_names {}
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+}
+set open_nets [signal_nets_of $new_insts]
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [$inst isDoNotTouch]} continue
+    set open 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $open_nets [$net getName]]} {
+            set open 1
+            break
+        }
+    }
+    if {!$open} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+
+global_route -start_incremental
+set before_repair {}
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] 1
+}
+set_dont_use {SDFH* DFF* ICG*}
+repair_design
+repair_timing -setup -setup_margin 20 -skip_pin_swap
+set repair_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair [$inst getName]]} {
+        lappend repair_insts $inst
+    }
+}
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+puts "eco: setup repair added [llength $repair_insts] buffers"
+
+# Resized cells may overlap, so all new cells and every resized rev A
+# cell are legalized again.
+set new_insts [concat $new_insts $repair_insts]
+set movable {}
+foreach inst $new_insts {
+    dict set movable [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        dict set movable $name 1
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach inst $repair_insts {
+    $inst setPlacementStatus PLACED
+    dpl::set_padding_inst $inst 1 1
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+global_route -end_incremental -allow_congestion
 write_db $eco/groute.odb
 
 # ----------------------------------------------------------------------
