@@ -448,13 +448,32 @@ global_route -end_incremental -allow_congestion
 #  Setup repair of the new nets
 # ----------------------------------------------------------------------
 
+# New and changed nets take estimated parasitics, and every other net
+# keeps rev A's extraction, the clock nets above all. Estimates on all
+# nets put rev A's launch and capture clocks 80 ps closer than extracted
+# and misjudged the routed slack by 115 to 145 ps.
+proc merged_parasitics {mode tag} {
+    global eco spef corners
+    estimate_parasitics -$mode -spef_file $eco/$tag.spef
+    exec python3 flow/spef_merge.py $spef $eco/${tag}_slow.spef $eco/${tag}_merged.spef >@ stdout
+    file delete $eco/${tag}_slow.spef $eco/${tag}_fast.spef
+    foreach corner $corners {
+        read_spef -corner $corner $eco/${tag}_merged.spef
+    }
+}
+
 # The new cells sit at the mean of their neighbours and drive long nets
 # to the four slots and the decide logic (runs/eco-4.rst). Repair buffers
-# and sizes them on global-route parasitics. Every net that reaches no
-# new cell is held, and so is every rev A cell on held nets only, so that
-# nothing else changes. Rev A cells on the new nets may be sized, and the
-# record counts them; flops keep their size.
-estimate_parasitics -global_routing
+# and sizes them. Every net that reaches no new cell is held, and so is
+# every rev A cell on held nets only, so that nothing else changes. Rev A
+# cells on the new nets stay open, so that buffers can take their pins,
+# and any size that the resizer gives them is taken back, since a larger
+# cell would have to move.
+#
+# The repair works on placement estimates. Over global-route estimates
+# the resizer stopped on a signal 11 in three trials, with a margin of
+# 150 ps or after the merged parasitics had been read.
+merged_parasitics placement placement
 puts "eco: before setup repair, decide cycle [decide_slack]"
 
 set new_names {}
@@ -493,7 +512,32 @@ foreach inst [$block getInsts] {
 }
 set_dont_use {SDFH* DFF* ICG*}
 repair_design
-repair_timing -setup -setup_margin 20 -skip_pin_swap
+repair_timing -setup -setup_margin 30 -skip_pin_swap
+
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set master [lindex [dict get $before $name] 0]
+    if {$master ne [[$inst getMaster] getName]} {
+        $inst swapMaster [$db findMaster $master]
+        incr restored
+    }
+}
+puts "eco: $restored rev A cells sized back"
+
+# A second pass sizes the new cells only, the new flops included, with
+# every rev A cell held, to win back what the sizes taken back cost.
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+unset_dont_use {SDFH*}
+repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+set_dont_use {SDFH*}
+
 set repair_insts {}
 foreach inst [$block getInsts] {
     if {![dict exists $before_repair [$inst getName]]} {
@@ -508,18 +552,11 @@ foreach net $held_nets {
 }
 puts "eco: setup repair added [llength $repair_insts] buffers"
 
-# Resized cells may overlap, so all new cells and every resized rev A
-# cell are legalized again.
+# Resized new cells may overlap, so all new cells are legalized again.
 set new_insts [concat $new_insts $repair_insts]
 set movable {}
 foreach inst $new_insts {
     dict set movable [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        dict set movable $name 1
-    }
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -545,11 +582,7 @@ write_db $eco/groute.odb
 #  Timing after the global route
 # ----------------------------------------------------------------------
 
-# Every net gets global-route parasitics. Reading rev A's extracted
-# values back for the untouched nets replaced the estimates of the new
-# ones too, which left them without parasitics (runs/eco-4.rst).
-estimate_parasitics -global_routing
-set dropped [dict size $reroute]
+merged_parasitics global_routing groute
 
 set timing_groute [decide_slack]
 report_checks -path_delay max -corner slow -digits 1 -to [get_cells u_decide.*] > $reports/eco_groute_path.rpt
@@ -559,7 +592,7 @@ foreach corner $corners {
 }
 set lines [list "decide cycle, slow setup, rev A extracted: $timing_before" \
     "decide cycle, slow setup, after global route: $timing_groute" \
-    "every net on global-route parasitics ($dropped rerouted)"]
+    "new and changed nets on global-route parasitics, the others as extracted in rev A"]
 foreach corner $corners {
     foreach {check side} {setup -max hold -min} {
         lappend lines [format "%-5s %-5s WNS %7.1f ps, TNS %9.1f ps" $corner $check \

@@ -10,10 +10,11 @@
 # of the flags that it depends on, and a select on the flags drives the
 # loads past those nets.
 
-# The flags' selects come out at about 1.10 ns at the slow corner, with
-# clock latency (runs/eco-4.rst, section 2), so the copy ends where rev A
-# requires a net at 1,100 ps or later. ECO_SET_POINT overrides it.
-set expand_set_point [expr {[info exists ::env(ECO_SET_POINT)] ? $::env(ECO_SET_POINT) : 1100.0}]
+# With the new nets repaired, the flags' selects come out at about
+# 1.0 ns at the slow corner, with clock latency, so the copy ends where
+# rev A requires a net at 1,000 ps or later (runs/eco-5.rst, section 4).
+# ECO_SET_POINT overrides it.
+set expand_set_point [expr {[info exists ::env(ECO_SET_POINT)] ? $::env(ECO_SET_POINT) : 1000.0}]
 set expand_select    AO22x2_ASAP7_75t_R
 set expand_group     8
 

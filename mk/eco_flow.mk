@@ -39,7 +39,7 @@ $(ECO)/synth.v: $(ECO_JSON) flow/config.mk constraints/func.sdc
 #  Patch, placement and incremental route
 # ----------------------------------------------------------------------
 
-ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/eco_patch.tcl flow/eco_prove.tcl flow/eco_rule.tcl flow/eco_expand.tcl \
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/spef_merge.py flow/eco_patch.tcl flow/eco_prove.tcl flow/eco_rule.tcl flow/eco_expand.tcl \
                flow/eco_logic.tcl flow/eco_timing.tcl constraints/func.sdc
 
 # The rev A database is no prerequisite, to keep this target from
