@@ -198,7 +198,7 @@ and runs/ holds the records of the flow runs.
 ========================
 
 The cases of the reviews of the rev B fix are given in the following table.
-The ECO record is runs/eco-4.rst.
+The ECO records are runs/eco-4.rst and runs/eco-5.rst.
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +257,13 @@ The ECO record is runs/eco-4.rst.
        parasitics.
      - Medium
      - Each attempt is judged after the incremental global route, with
-       global-route parasitics on every rerouted net and rev A's extracted
-       parasitics on the others, and is routed only with the decide cycle
-       met.
-     - Table of global route, detailed route and sign-off figures in the
-       ECO record, which shows that attempt 3's judgement still timed the
-       new nets without parasitics (open)
+       estimated parasitics on every new or changed net and rev A's
+       extraction on every other net, the clock nets among them, and is
+       routed only with the decide cycle met.
+     - Tables of global route, detailed route and sign-off figures in the
+       ECO records. Attempt 3 was judged without parasitics on the new nets
+       (eco-4), attempt 4 without any on rev A's clock nets, 115 to 145 ps
+       too kind, and attempt 5 is 24 to 28 ps too kind (eco-5, open)
    * - RB-6
      - CRC error for S = 100 with E = 110. If the reply's base were 99, the
        outstanding numbers would reach 620 while ack stays 99, and entry 620

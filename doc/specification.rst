@@ -804,10 +804,12 @@ of the flags that they depend on, and a two- or four-way select on the flags
 drives the loads past those nets. Buffers inside the set point are passed
 through in the copies, clock gates and clock buffers are not touched, and
 the set point follows from the flags' arrival in the timer's frame, with
-clock latency. Each attempt is judged after the incremental global route,
-with global-route parasitics on every rerouted net and rev A's extracted
-parasitics on the others, and is routed only with the decide cycle met at
-the slow corner.
+clock latency. After the incremental global route, the nets that reach new
+cells are buffered and sized, and every rev A cell keeps its size and
+place. Each attempt is judged there, with estimated parasitics on every
+new or changed net and rev A's extraction on every other net, the clock
+nets among them, and is routed only with the decide cycle met at the slow
+corner.
 
 
 11 Verification

@@ -43,3 +43,14 @@ eco-4-a3-4,d708b76 with attempt 3 scripts (two-gate mask; late region copy),ECO 
 eco-4-a3-5,d708b76 with attempt 3 scripts (head flag AO22 and OR2),ECO global route (rev B),-21.2,-0.119,-4.7,,,,eco-4.rst
 eco-4-a3-6,45ce605 (set point 1100 ps),ECO global route (rev B),1.1,0.0,-4.7,,,,eco-4.rst
 eco-4,45ce605 (signoff-5 build folder; make signoff-revb),ECO final (rev B),-644.4,-68.187,7.9,,0,,eco-4.rst
+eco-5-a4,af3349b (scratch folder on signoff-5's database; repair on global-route estimates),ECO global route (rev B),15.6,0.0,-53.6,,,,eco-5.rst
+eco-5-a4-routed,af3349b (scratch folder; own extraction),ECO final (rev B),-127.9,-9.127,7.9,,0,,eco-5.rst
+eco-5-b,trial scripts after af3349b (merged parasitics; rev A cells sized; set point 1000 ps),ECO global route (rev B),1.1,0.0,7.9,,,,eco-5.rst
+eco-5-c,trial scripts (rev A sizes taken back; set point 1000 ps),ECO global route (rev B),-15.5,-0.031,7.9,,,,eco-5.rst
+eco-5-d,trial scripts (as c; set point 950 ps),ECO global route (rev B),-63.0,-0.222,7.9,,,,eco-5.rst
+eco-5-e,trial scripts (second sizing pass without the new flops),ECO global route (rev B),-8.8,-0.009,7.9,,,,eco-5.rst
+eco-5-f,22232c0 (scratch folder; set point 1000 ps),ECO global route (rev B),1.1,0.0,7.9,,,,eco-5.rst
+eco-5-f-routed,22232c0 (scratch folder; own extraction),ECO final (rev B),-22.9,-0.068,7.9,,0,,eco-5.rst
+eco-5-g,22232c0 with repair margins 60 and 70 ps (not kept),ECO global route (rev B),-1.0,-0.001,7.9,,,,eco-5.rst
+signoff-6,af3349b (clean checkout; one make signoff of both revisions),final,1.1,0,7.9,,0,,signoff-6.rst
+signoff-6-revb,af3349b (same run; rev B part),ECO final (rev B),-127.9,-9.127,7.9,,0,,signoff-6.rst

@@ -4,59 +4,59 @@ Ponderosa-DWM is the inline deduplicating write-mirror engine of one controller 
 
 ![Routed layout of dwm_top by unit](doc/layout.png)
 
-The picture is the routed layout of rev A from run signoff-5 (made by `make layout-image` from its final DEF). Standard cells are coloured by unit, macros are outlined and labelled by kind, and the clock tree is shown by its buffers, clock gates and trunk wiring; signal wiring is not drawn. The eight cache macros and the two completion macros sit in the north band, the eight segment-buffer macros of the two lanes in the south band above their own pins, and the south pins run lane 0, lane 1, link out, link in, reference count and completions from west to east.
+The picture is the routed layout of rev A from run signoff-5 (made by `make layout-image` from its final DEF). signoff-6 rebuilt the same database from a clean checkout. Standard cells are coloured by unit, macros are outlined and labelled by kind, and the clock tree is shown by its buffers, clock gates and trunk wiring; signal wiring is not drawn. The eight cache macros and the two completion macros sit in the north band, the eight segment-buffer macros of the two lanes in the south band above their own pins, and the south pins run lane 0, lane 1, link out, link in, reference count and completions from west to east.
 
 ## Revisions
 
 Both revisions are built by `make signoff`. Rev A is signed off, and it is the revision to instantiate. Rev B, the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`, is built, routed and checked, but it is not signed off: its decide cycle misses the 1.0 GHz setup target and the ECO adds more cells than the 300 allowed (see below), which signoff/pending lists. `make signoff` therefore ends with a non-zero status, from rev B's part.
 
-- Rev A: `make signoff` from a clean checkout of commit 0934480 ran 2 h 51 min without a stop and ended in SIGNOFF PASS (runs/signoff-5.rst). Rev A's RTL, constraints, flow scripts and sign-off configuration are unchanged from there to the release commit.
-- Rev B: the rule is now judged from the result queue's slot registers, as (s - ack - 1) mod 2^16 < 512 (specification section 10). `make signoff-revb` ran the ECO at commit 45ce605 on signoff-5's final database, in a clone whose build folder is signoff-5's, and ended in SIGNOFF FAIL on the cell goal with slack open (runs/eco-4.rst). It ran again at bf995e4 with both listed in signoff/pending and ended in SIGNOFF OPEN (26 passed; slack and goals open). The scan flush (16 of 16) and the four-state test (55 of 55) pass, and the own decide-cycle check and the ECO cell check fail on the listed misses.
+- signoff-6 (runs/signoff-6.rst): one `make signoff` from a clean checkout of commit af3349b, with build/ linked to an empty folder and 8 threads, built both revisions in one go (4 hours 25 minutes, exit status 2). Rev A ended in SIGNOFF PASS with 28 checks, the lock compared, and repeated every figure of signoff-5. Rev B ended in SIGNOFF FAIL on one slew pin, with setup and the cell goal open: setup -127.9 ps at SS, 431 cells added.
+- Rev B's rule is judged from the result queue's slot registers, as (s - ack - 1) mod 2^16 < 512 (specification section 10). signoff-6 built the fourth attempt at its decide cycle, which repairs the ECO's new nets. The fifth attempt, committed at 22232c0 after signoff-6 had started, judges and repairs on rev A's extraction merged with estimates of the new nets. Routed in a scratch folder, it misses setup by 22.9 ps on six endpoints and adds 452 cells (runs/eco-5.rst). It has not been through `make signoff`.
 
 ## Targets and results
 
-The targets of the requirements are listed against the measured figures of both revisions below. Timing is the sign-off command's, on its own extraction of the routed database, with 5% OCV and propagated clocks. Rev A's figures are from signoff-5, rev B's from eco-4.
+The targets of the requirements are listed against the measured figures of both revisions below. Timing is the sign-off command's, on its own extraction of the routed database, with 5% OCV and propagated clocks. Both revisions' figures are from signoff-6 (commit af3349b); rev A's equal signoff-5's.
 
-| target | required | rev A (signoff-5) | rev B (eco-4) |
+| target | required | rev A (signoff-6) | rev B (signoff-6) |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | +1.1 ps WNS (func), TNS 0 | **-644.4 ps WNS (func), 187 endpoints; -137.4 ps at TT; misses** (listed in signoff/pending) |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | +1.1 ps WNS (func), TNS 0 | **-127.9 ps WNS (func), 169 endpoints; misses** (listed in signoff/pending); +150.0 ps at TT |
 | hold at FF | slack >= 0 | +7.9 ps WNS (func and shift) | +7.9 ps WNS (func and shift) |
-| scan shift mode | 100 MHz, setup and hold >= 0 | setup +448.0 ps at SS, hold +7.9 ps at FF | setup +446.0 ps at SS, hold +7.9 ps at FF |
+| scan shift mode | 100 MHz, setup and hold >= 0 | setup +448.0 ps at SS, hold +7.9 ps at FF | setup +448.1 ps at SS, hold +7.9 ps at FF |
 | uncertainty | 30 ps setup, 8 ps hold | in constraints/func.sdc and shift.sdc; sdc check passes | same constraints; sdc check passes |
 | APB clock | 100 MHz, asynchronous | 10 ns; crossings bounded by set_max_delay; crossings check passes | crossings check passes, with the new CTRL bit among the qualified crossings |
-| port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; port skew 27.6 ps at SS in func mode (limit 50 ps) | port skew 46.7 ps at SS in func mode |
-| clock pin slew | 60 ps at TT | 26.6 ps | 26.6 ps |
+| port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; port skew 27.6 ps at SS in func mode (limit 50 ps) | port skew 27.4 ps at SS in func mode |
+| clock pin slew | 60 ps at TT | 26.6 ps | 26.5 ps |
+| slew, capacitance, fanout | library limits | electrical check passes | **one pin over at SS, `_64781_/A` 323.7 ps against 320 ps; fails** (listed in signoff/pending) |
 | outline | about 2:1, 52% at start, fixed at RTL freeze | die 292.46 x 147.42 um (43,115 um2, goal at most 43,200), fixed at RTL freeze (commit 1a1666b) | same outline (frozen check) |
-| size | about 48,000 placed cells, 18 macros | 65,115 cells in the sign-off count (54,841 synthesized), 18 macros | 65,479 cells, 18 macros |
-| ECO | at most 300 cells added or moved near the decide logic; clock tree, pins, macros and placement frozen | | **372 added (3 flops, 3 hold buffers), 0 moved, 8 removed; goal and own check fail** (listed in signoff/pending); frozen check passes with the new flops and removed cells excepted |
+| size | about 48,000 placed cells, 18 macros | 65,115 cells in the sign-off count (54,841 synthesized), 18 macros | 65,538 cells, 18 macros |
+| ECO | at most 300 cells added or moved near the decide logic; clock tree, pins, macros and placement frozen | | **431 added (3 flops, 59 repair cells, 3 hold buffers), 0 moved, 8 removed; goal and own check fail** (listed in signoff/pending); frozen check passes with the new flops and removed cells excepted |
 | south pin order | lane 0, lane 1, link out, link in, rc, completions | own check passes | own check passes |
 | routing layers | M1 to M7 | signals on M2 to M7, supplies up to M7; 0 router violations | 0 router violations, routing check passes |
-| SLVT share | at most 25% of cells | 1.3% (844 cells, own check) | 1.3% (844 of 65,479 cells) |
+| SLVT share | at most 25% of cells | 1.3% (844 cells, own check) | 1.4% (937 of 65,538 cells) |
 | static IR drop | at most 2% per rail | 1.50% at 153.2 mW (estimate: typical-only SRAM views) | 1.50% at 154.5 mW |
 | DRC and LVS | no error class beyond a stock block's | both pass | both pass |
 | equivalence | final netlist equal to the synthesized one, and to the RTL | equiv and rtl pass | equiv passes against the ECO's patched netlist; rtl passes against the patched RTL |
 | scan | full scan, 8 chains | 8 chains, 8,146 scan flops; `tests/scan_shift.sh` on the final database: 16 passed | 8 chains, 8,149 scan flops; 16 passed |
 | sustained ingest at 60% hits | at least 99% (bench_ingest_pct) | 100% | 100%; short-reuse run: 25% of hits converted, ingest 83% |
 | coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
-| decide-cycle slack (own) | at least 150 ps at SS | 171.9 ps | **-644.4 ps against 0 ps for rev B; fails** |
-| clock latency spread (own bar) | at most 100 ps | 80.3 ps at SS, 64.7 ps at FF | 80.3 ps at SS, 68.9 ps at FF |
-| verdict | SIGNOFF PASS | SIGNOFF PASS (27 passed; lock not applicable in the clone) | SIGNOFF OPEN at bf995e4 (26 passed; slack and goals open, listed in signoff/pending); not signed off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30 (survivor 10 equivalent by argument), 20 of 20 |
+| decide-cycle slack (own) | at least 150 ps at SS | 171.9 ps | **-98.5 ps against 0 ps for rev B; fails** |
+| clock latency spread (own bar) | at most 100 ps | 80.3 ps at SS, 64.7 ps at FF | 80.3 ps at SS, 69.9 ps at FF |
+| verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed, lock compared) | SIGNOFF FAIL (26 passed; electrical failed on one slew pin, 323.7 ps against 320 ps; slack and goals open); not signed off |
 
-Rev A is signed off: the whole run ended in SIGNOFF PASS, with the scan flush (16 of 16), the four-state test (54 of 54) and the own target checks (7 of 7) passing. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst), and signoff-5 repeated every figure of signoff-4, so the flow is repeatable at 8 threads.
+Rev A is signed off: the whole run ended in SIGNOFF PASS, with the scan flush (16 of 16), the four-state test (55 of 55) and the own target checks (7 of 7) passing. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst), and signoff-5 and signoff-6 repeated every figure of signoff-4 from clean checkouts, so the flow is repeatable at 8 threads.
 
-Rev B is not signed off. The rule now comes from one unacknowledged flag per result-queue slot, formed from that slot's registers and selected by the read pointer, as the design review asked (doc/design_review.rst, RB-1 to RB-10), and rev A's decide logic is expanded on the flags up to the nets that rev A requires at 1,100 ps or later. The ECO is proved equal to the patched netlist, passes equiv, rtl, frozen, DRC, LVS, hold, the bench, coverage and mutants, and routes with no marker. It misses twice. Setup misses by 644.4 ps at SS, because the new nets between the four slot groups, the acknowledgment flops and the decide logic are long and neither buffered nor sized, and the global-route judgement, which showed +1.1 ps, timed the new nets without parasitics. The ECO adds 372 cells against 300, since four slot compares alone take about 209 cells. Three attempts were made (eco-3 and two in eco-4), so both stay listed. The own decide-cycle check holds rev B to the sign-off requirement of 0 ps, while rev A keeps its 150 ps bar.
+Rev B is not signed off. The rule comes from one unacknowledged flag per result-queue slot, formed from that slot's registers and selected by the read pointer, as the design review asked (doc/design_review.rst, RB-1 to RB-10), and rev A's decide logic is expanded on the flags up to a set point of rev A's required times. The ECO is proved equal to the patched netlist, passes equiv, rtl, frozen, DRC, LVS, hold, the bench, coverage and mutants, and routes with no marker. In signoff-6 it misses three times. Setup misses by 127.9 ps at SS on 169 endpoints, all reached from the slot registers, `ack_seq_q` or the new CTRL flop: the ECO now buffers and sizes its new nets, but judged that repair on estimates that gave rev A's clock nets no parasitics, 115 to 145 ps too kind. One rev A pin, which the repair held, ends 3.7 ps over the slew limit. The ECO adds 431 cells against 300. Five attempts have been made (eco-3, two in eco-4, two in eco-5), so all three stay listed. The fifth attempt, at the checkout's head, judges on rev A's extraction merged with estimates and misses by 22.9 ps in a scratch route, with 452 cells. The own decide-cycle check holds rev B to the sign-off requirement of 0 ps, while rev A keeps its 150 ps bar.
 
 ## Known weaknesses
 
-- Rev B's decide cycle and size: the ECO places its cells at the mean of their neighbours and does not repair its new nets, and its global-route judgement read rev A's SPEF after estimating the rerouted nets, which left the new nets without parasitics. The judgement now estimates every net and gave -569.5 ps on the same database, but the corrected stage has not been through a full `make signoff-revb` (runs/eco-4.rst). The setup miss and the cell limit, which four slot compares and the expansion exceed, are open.
-- The release run asked for, one `make signoff` from an empty build folder at the release commit, was not made in this release. Rev B's run reused signoff-5's rev A database, whose inputs are unchanged.
+- Rev B's decide cycle and size: signoff-6 built the fourth attempt, whose repair of the new nets was judged on global-route estimates that gave rev A's clock nets no parasitics, and it missed setup by 127.9 ps at SS. The fifth attempt (22232c0) judges and repairs on rev A's extraction merged with estimates of the new nets. Its scratch route misses by 22.9 ps on six endpoints, 24 to 28 ps below its own judgement, and a post-route sizing stage on the extracted database is the next step. The cell limit of 300 is missed by both (431 and 452): the four slot compares and the buffers that bring `ack_seq_q` 100 um to the slots alone come to about 250 cells (runs/eco-5.rst).
+- The checkout is ahead of signoff-6's commit in rev B's ECO scripts only (22232c0: flow/eco.tcl, flow/eco_expand.tcl, flow/spef_merge.py, mk/eco_flow.mk). A `make signoff` at the checkout rebuilds rev A as signoff-6 did and builds rev B's fifth attempt, which has not been through the sign-off command.
 - The rtl check of both revisions is not a full proof: about 260 compare points in the lane hashes (`crc_term_q`, `fp_term_q`) rest on the command's 20,000 random cycles. The equiv check proves the final netlists against the synthesized ones in full.
-- The closure reroute moves clock wires near its changes, which moved one hold path by 20 ps in signoff-3; the polish stage repairs it. The incremental router stops on DRT-1231 on unchanged pins (once in signoff-5, on `u_decide.push1_crc[17]/D`) and is started again in a new session with the stuck pin's nets unrouted.
+- The closure reroute moves clock wires near its changes, which moved one hold path by 20 ps in signoff-3; the polish stage repairs it. The incremental router stops on DRT-1231 on unchanged pins (in signoff-5 and signoff-6, on `u_decide.push1_crc[17]/D`) and is started again in a new session with the stuck pin's nets unrouted.
 - The scan flush needs 1 ps of delay on flop outputs in its zero-delay simulation, since the leaf balance gives chain neighbours different numbers of tree buffers.
 - The bench accepts a reference to an entry evicted up to nine decisions earlier, the largest distance that the pipeline allows. Its rule for taking CRC_ERROR counts only frames already sent, while the interface counts every decided frame, and the errored-range flag of the completion unit relies on CRC_ERROR being taken only for an outstanding frame.
-- Surviving mutants: control mutant 109 (`access_any` of cache bank 2 stuck at 1) only loads an address register in idle cycles, which no output uses. Of the second draw, 14 (the scan enable of the DROPPED counter's clock gate stuck at 1) and 94 (`record1_seq[0]` of a completion write) are equivalent by reasoning, not by proof: the extra clock edges load the same count, and `record1_seq[0]` is always the inverse of `record0_seq[0]` after reset. 16 (the top bit of CRC_ERRORS) can differ but needs 2^31 error reports, far beyond any bench run. 25, 26 and 100 are now killed by test=stalls and the link check in core reset; rev B's draw in eco-4 left none.
-- The lock check had nothing to compare in the release clones, which sit outside the project's own checkout. In the checkout, `signoff run --only lock` passes for both configurations.
+- Surviving mutants: control mutant 109 (`access_any` of cache bank 2 stuck at 1) only loads an address register in idle cycles, which no output uses. Of the second draw, 14 (the scan enable of the DROPPED counter's clock gate stuck at 1) and 94 (`record1_seq[0]` of a completion write) are equivalent by reasoning, not by proof: the extra clock edges load the same count, and `record1_seq[0]` is always the inverse of `record0_seq[0]` after reset. 16 (the top bit of CRC_ERRORS) can differ but needs 2^31 error reports, far beyond any bench run. 25, 26 and 100 are now killed by test=stalls and the link check in core reset. Rev B's draw in signoff-6 left 10 (bit 8 of `ack - frame` tied to 0 at the input of the completion unit's compare `16'(ack - frame) < 16'h8000`), which is equivalent by argument, not by proof: the compare reads only bit 15.
 
 ## Tools
 
@@ -84,7 +84,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `tests/crc_kat.sh` | CRC known answers and the lane's hash against a bytewise reference |
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
 
-build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. Rev A's part of `make signoff` took 2 hours 51 minutes on 8 threads from a clean checkout in run signoff-5, and rev B's part 90 minutes in eco-4. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
+build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. In signoff-6, rev A's part of `make signoff` took 2 hours 48 minutes on 8 threads from a clean checkout, and rev B's part 97 minutes. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
 
 ## Documents
 
