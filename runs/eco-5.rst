@@ -53,6 +53,9 @@ reached from the slot registers, ``ack_seq_q`` or the new CTRL flop. The
 worst was ``u_cache.u_insert.g_state[3].waiting_q``, which the own
 decide-cycle check does not count.
 
+signoff-6 built the same attempt from a clean checkout, and the sign-off
+command gave the same setup figure, -127.9 ps on 169 endpoints.
+
 The judgement was 115 to 145 ps too kind. The global-route estimate gives
 parasitics only to the nets that the incremental route rerouted, so rev A's
 clock nets had none. The launch clock at the slot register came out at
@@ -67,7 +70,10 @@ data nets added the rest.
 connections are those of rev A keeps rev A's extraction, the clock nets
 among them, and every new or changed net takes the estimate. The repair
 works on the placement estimate merged so, and the judgement on the
-global-route estimate merged so. Two changes followed from trials.
+global-route estimate merged so. The script stops with an error on a file
+that it cannot parse or on units that it cannot convert, and was seen to
+do so on a truncated estimate and on one with capacitance in nF. Two
+changes followed from trials.
 
 - The resizer stopped on a signal 11 over global-route estimates in three
   trials, with a margin of 150 ps or after the merged SPEF had been read.

@@ -75,7 +75,7 @@ Decide-cycle slack (own)     171.9 ps
 ===========================  ==================================
 
 The four-state test now counts 55 items for rev A, one more than in
-signoff-5, since the ID read was added to it in eco-4's session.
+signoff-5, since the ID read was added to it at commit 4dce9fb.
 
 3 Rev B
 =======
