@@ -112,9 +112,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db      $eco/final.odb
-write_def     $eco/final.def
-write_verilog $eco/final.v
+# eco_vt.tcl reads this database, swaps thresholds and writes final.odb.
+write_db $eco/routed.odb
 
 set file [open $reports/eco_route.rpt w]
 puts $file "attempts after a stop: [llength $stuck]"

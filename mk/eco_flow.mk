@@ -59,7 +59,7 @@ $(ECO)/placed.odb: $(ECO)/synth.v $(ECO_SCRIPTS)
 # Up to four sessions of the detailed route. One that stops on a pin
 # without access (DRT-1231, status 3) lists the pin's instance for the
 # next, and status 4 (too little free memory) ends the target.
-$(ECO)/final.odb: $(ECO)/placed.odb flow/eco_route.tcl
+$(ECO)/routed.odb: $(ECO)/placed.odb flow/eco_route.tcl
 	rm -f $@ $(ECO)/reports/eco_stuck.txt
 	@touch $(ECO)/reports/eco_stuck.txt
 	@for attempt in 1 2 3 4; do \
@@ -75,6 +75,17 @@ $(ECO)/final.odb: $(ECO)/placed.odb flow/eco_route.tcl
 	    echo "$$inst" >> $(ECO)/reports/eco_stuck.txt; \
 	    echo "eco route: attempt $$attempt stopped on $$pin"; \
 	done; exit 1
+
+# Cells on setup paths below the margin at SS, new ones first, then rev A
+# stages of paths through new cells, and drivers near the slew limit take
+# the SL variant of their master on the routed database (same abstract,
+# so no cell or wire moves; flow/eco_vt.tcl). eco_cells.rpt, written with
+# placed.odb, names the new cells.
+ECO_VT_MARGIN ?= 10
+$(ECO)/final.odb: $(ECO)/routed.odb flow/eco_vt.tcl flow/eco_timing.tcl
+	rm -f $@
+	BUILD=$(BUILD) ECO_VT_MARGIN=$(ECO_VT_MARGIN) $(ECO_OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(ECO)/logs/eco_vt.log
+	test -s $@
 
 $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 	test -s $@

@@ -114,10 +114,13 @@ dict for {name inst} $eco_insts {
 set removed [lmap name [dict keys $base_insts] {
     expr {[dict exists $eco_insts $name] ? [continue] : $name}
 }]
-set count [expr {[llength $added] + [llength $moved]}]
+# A resized cell counts against the limit as a moved one does, and a
+# cell both moved and resized counts once.
+set changed [lsort -unique [concat $moved $resized]]
+set count [expr {[llength $added] + [llength $changed]}]
 verdict size [expr {$count <= $limit}] [format \
-    "%d added and %d moved (limit %d), %d resized, %d removed, fill left out" \
-    [llength $added] [llength $moved] $limit [llength $resized] [llength $removed]]
+    "%d counted: %d added, %d moved, %d resized (limit %d), %d removed, fill left out" \
+    $count [llength $added] [llength $moved] [llength $resized] $limit [llength $removed]]
 
 # ----------------------------------------------------------------------
 #  Clock tree

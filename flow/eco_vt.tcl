@@ -1,0 +1,296 @@
+# ======================================================================
+#  eco_vt.tcl                threshold swap of new cells after the route
+# ======================================================================
+#
+# Reads the routed ECO database (routed.odb), extracts it as final.tcl
+# does, and gives cells the super-low threshold variant of their master:
+# first every new cell of the ECO on setup paths with less than
+# ECO_VT_MARGIN ps of slack at SS; then, on such paths that pass through
+# a new cell, the slowest rev A stage per path and round; last, the
+# driver of any pin within 5 ps of the slew limit. The platform's R, L
+# and SL variants of a cell share one abstract: the same size, pins and
+# obstructions, only the implant layer differs. A swap therefore moves
+# no cell and no wire, so the routed database stays routed and the
+# extraction stays valid. Flops, clock gates and cells on clock nets keep
+# their masters. A swap on a hold path below 0 ps at either corner is
+# taken back. Writes final.odb, final.def, final.v and reports/eco_vt.rpt.
+
+set build $::env(BUILD)
+set eco   $build/eco
+set input $eco/routed.odb
+set corners {slow fast}
+source flow/setup.tcl
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set reports $eco/reports
+set margin  [expr {[info exists ::env(ECO_VT_MARGIN)] ? $::env(ECO_VT_MARGIN) : 10.0}]
+
+# ----------------------------------------------------------------------
+#  The ECO's new cells
+# ----------------------------------------------------------------------
+
+# eco.tcl lists every added cell under "added: N" in eco_cells.rpt, one
+# "name master" line each. A count that does not match stops the stage.
+set stream [open $reports/eco_cells.rpt]
+set text [read $stream]
+close $stream
+if {![regexp {\nadded: (\d+)\n((?:  [^\n]*\n)*)} $text -> count body]} {
+    error "eco_vt: no added section in eco_cells.rpt"
+}
+set new_cells {}
+foreach line [split [string trimright $body \n] \n] {
+    if {[llength $line] != 2} {
+        error "eco_vt: unparsed line in eco_cells.rpt: $line"
+    }
+    dict set new_cells [lindex $line 0] 1
+}
+if {[dict size $new_cells] != $count} {
+    error "eco_vt: eco_cells.rpt lists [dict size $new_cells] added cells, its count says $count"
+}
+foreach name [dict keys $new_cells] {
+    if {[$block findInst $name] eq "NULL"} {
+        error "eco_vt: added cell $name is not in the routed database"
+    }
+}
+
+# ----------------------------------------------------------------------
+#  Extraction and constraints
+# ----------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $eco/routed.spef
+foreach corner $corners {
+    read_spef -corner $corner $eco/routed.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source flow/eco_timing.tcl
+
+# A candidate is a new combinational cell with an R or L master whose SL
+# variant exists. Flops, clock gates, tie cells and fill keep their
+# masters.
+proc sl_master {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|DECAP|FILLER|TAP|TIE)} $master]} {
+        return ""
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+        return ""
+    }
+    set target [$::db findMaster ${stem}SL]
+    if {$target eq "NULL"} {
+        return ""
+    }
+    return $target
+}
+
+proc timing_line {label} {
+    set line [format "%-10s setup SS WNS %7.1f ps TNS %9.1f ps, hold SS %6.1f ps, hold FF %6.1f ps, decide %s" \
+        $label [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+        [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] [decide_slack]]
+    puts "eco_vt: $line"
+    lappend ::summary $line
+}
+set summary {}
+timing_line "routed"
+set hold_floor [expr {min(0.0, [sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+
+# ----------------------------------------------------------------------
+#  Swaps on the setup paths
+# ----------------------------------------------------------------------
+
+# Each round takes up to 1000 endpoints below the margin, their worst
+# path each. In the first phase every new candidate on those paths is
+# swapped. Rounds end when no path is below the margin or no candidate
+# is left on those paths.
+proc violating_paths {} {
+    return [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::margin]
+}
+
+# Output pins on a path with the delay of their stage, in path order.
+proc path_stages {path} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $previous ne ""} {
+            lappend stages [list $pin [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+    }
+    return $stages
+}
+
+set swapped {}
+for {set round 1} {$round <= 20} {incr round} {
+    set paths [violating_paths]
+    if {[llength $paths] == 0} break
+    set picks {}
+    foreach path $paths {
+        foreach stage [path_stages $path] {
+            set inst_name [get_full_name [get_cells -of_objects [lindex $stage 0]]]
+            if {![dict exists $new_cells $inst_name] || [dict exists $picks $inst_name]} continue
+            set inst [$block findInst $inst_name]
+            if {[sl_master $inst] ne ""} {
+                dict set picks $inst_name $inst
+            }
+        }
+    }
+    if {[dict size $picks] == 0} break
+    dict for {name inst} $picks {
+        dict set swapped $name [[$inst getMaster] getName]
+        $inst swapMaster [sl_master $inst]
+    }
+    puts "eco_vt: new cells, round $round, [llength $paths] endpoints below $margin ps, [dict size $picks] cells swapped"
+}
+timing_line "new cells"
+
+# The second phase takes rev A's combinational cells on the paths that
+# are still below the margin and pass through a new cell: on each path
+# the one stage with the most delay, per round. Paths of rev A's own
+# logic are left as signed off. These are the rule's paths through rev A's result
+# slot logic, which rev A timed with an earlier input. A cell on a clock
+# net, a flop or a clock gate is never a candidate. Each such swap is a
+# resized rev A cell and counts against the ECO's cell limit.
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+set swapped_reva {}
+for {set round 1} {$round <= 30} {incr round} {
+    set paths [violating_paths]
+    if {[llength $paths] == 0} break
+    set picks {}
+    foreach path $paths {
+        set best ""
+        set best_delay -1
+        set stages [path_stages $path]
+        set through_new 0
+        foreach stage $stages {
+            if {[dict exists $new_cells [get_full_name [get_cells -of_objects [lindex $stage 0]]]]} {
+                set through_new 1
+                break
+            }
+        }
+        if {!$through_new} continue
+        foreach stage $stages {
+            lassign $stage pin delay
+            set inst_name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $new_cells $inst_name]} continue
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [sl_master $inst] eq "" || [on_clock_net $inst]} continue
+            if {$delay > $best_delay} {
+                set best $inst
+                set best_delay $delay
+            }
+        }
+        if {$best ne ""} {
+            dict set picks [$best getName] $best
+        }
+    }
+    if {[dict size $picks] == 0} break
+    dict for {name inst} $picks {
+        dict set swapped $name [[$inst getMaster] getName]
+        dict set swapped_reva $name 1
+        $inst swapMaster [sl_master $inst]
+    }
+    puts "eco_vt: rev A cells, round $round, [llength $paths] endpoints below $margin ps, [dict size $picks] cells swapped"
+}
+timing_line "rev A cells"
+
+# ----------------------------------------------------------------------
+#  Slew
+# ----------------------------------------------------------------------
+
+# The Liberty limit of 320 ps binds at SS. A pin within 5 ps of it gets
+# its net's driver swapped, when that driver is a candidate: the ECO's
+# reroute took net _23244_ of rev A over the limit once (signoff-6).
+set_max_transition 315 [current_design]
+set slew_report $reports/eco_vt_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set stream [open $slew_report]
+set slew_text [read $stream]
+close $stream
+set swapped_slew {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_text] {
+    set pin [get_pins $pin_name]
+    if {$pin eq ""} {
+        error "eco_vt: slew violator $pin_name not found"
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst_name [get_full_name [get_cells -of_objects $driver]]
+        set inst [$block findInst $inst_name]
+        if {[dict exists $swapped $inst_name] || [sl_master $inst] eq "" || [on_clock_net $inst]} continue
+        dict set swapped $inst_name [[$inst getMaster] getName]
+        if {![dict exists $new_cells $inst_name]} {
+            dict set swapped_reva $inst_name 1
+        }
+        $inst swapMaster [sl_master $inst]
+        dict set swapped_slew $inst_name 1
+    }
+}
+puts "eco_vt: [dict size $swapped_slew] drivers swapped for slew"
+if {[dict size $swapped_slew] > 0} {
+    timing_line "slew"
+}
+
+# ----------------------------------------------------------------------
+#  Hold
+# ----------------------------------------------------------------------
+
+# A swapped cell on a hold path below the floor (0 ps, or the routed
+# figure if that was lower) goes back to its master.
+set restored {}
+foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $hold_floor] {
+        if {[get_property $path slack] >= $hold_floor} continue
+        foreach point [get_property $path points] {
+            set inst_name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+            if {[dict exists $swapped $inst_name] && ![dict exists $restored $inst_name]} {
+                [$block findInst $inst_name] swapMaster [$db findMaster [dict get $swapped $inst_name]]
+                dict set restored $inst_name 1
+            }
+        }
+    }
+}
+if {[dict size $restored] > 0} {
+    timing_line "restored"
+}
+
+# ----------------------------------------------------------------------
+#  Database and report
+# ----------------------------------------------------------------------
+
+check_placement -verbose
+write_db      $eco/final.odb
+write_def     $eco/final.def
+write_verilog $eco/final.v
+
+set file [open $reports/eco_vt.rpt w]
+puts $file "setup margin: $margin ps at SS, own extraction of routed.odb"
+puts $file [join $summary \n]
+puts $file "swapped to SL: [expr {[dict size $swapped] - [dict size $restored]}]"
+dict for {name old} $swapped {
+    if {[dict exists $restored $name]} continue
+    set origin [expr {[dict exists $swapped_reva $name] ? "rev A" : "new"}]
+    puts $file "  $name $old $origin"
+}
+puts $file "swapped for slew: [dict size $swapped_slew]"
+puts $file "taken back for hold: [dict size $restored]"
+foreach name [dict keys $restored] {
+    puts $file "  $name"
+}
+close $file
+set reva_kept [llength [lmap name [dict keys $swapped_reva] {expr {[dict exists $restored $name] ? [continue] : $name}}]]
+puts "eco_vt: [expr {[dict size $swapped] - [dict size $restored]}] cells swapped to SL ($reva_kept of rev A), [dict size $restored] taken back"
