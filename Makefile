@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish final signoff signoff-reva congestion early check scan-shift image ci clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish final signoff signoff-reva congestion early check scan-shift image ci mutant-proofs clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -148,9 +148,15 @@ scan-shift: $(BUILD)/place.odb
 check: $(BUILD)/place.odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
+# SAT proof that rev B's surviving mutant 10 is equivalent, with its
+# self-test on a bit that the compare reads
+mutant-proofs:
+	MUTANT_PROOF_WORK=$(BUILD)/mutant_proofs tests/mutant_proofs.sh
+
 ci:
 	tests/crc_kat.sh
 	tests/four_state.sh
+	tests/mutant_proofs.sh
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench ECO_CHECKS=lock,design,bench
 	$(MAKE) place

@@ -811,6 +811,16 @@ new or changed net and rev A's extraction on every other net, the clock
 nets among them, and is routed only with the decide cycle met at the slow
 corner.
 
+After the detailed route, the routed database is extracted and cells on
+setup paths within 10 ps at the slow corner take the super-low threshold
+variant of their master, which has the same size, pins and obstructions,
+so that no cell or wire moves: first the ECO's new cells, then on paths
+through a new cell the slowest rev A stage per path, and last the driver
+of any pin within 5 ps of the slew limit. Flops, clock gates, tie cells
+and clock-net cells keep their masters, a swap on a hold path below 0 ps
+is taken back, and each swapped rev A cell counts against the ECO limit
+as a resized cell.
+
 
 11 Verification
 ===============
