@@ -2,18 +2,19 @@
 #  eco_vt.tcl                threshold swap of new cells after the route
 # ======================================================================
 #
-# Reads the routed ECO database (routed.odb), extracts it as final.tcl
-# does, and gives cells the super-low threshold variant of their master:
-# first every new cell of the ECO on setup paths with less than
-# ECO_VT_MARGIN ps of slack at SS; then, on such paths that pass through
-# a new cell, the slowest rev A stage per path and round; last, the
-# driver of any pin within 5 ps of the slew limit. The platform's R, L
-# and SL variants of a cell share one abstract: the same size, pins and
-# obstructions, only the implant layer differs. A swap therefore moves
-# no cell and no wire, so the routed database stays routed and the
-# extraction stays valid. Flops, clock gates and cells on clock nets keep
-# their masters. A swap on a hold path below 0 ps at either corner is
-# taken back. Writes final.odb, final.def, final.v and reports/eco_vt.rpt.
+# Reads the routed ECO database (routed.odb) with its extraction
+# (routed.spef, written by flow/eco_extract.tcl in a session of its own),
+# and gives cells the super-low threshold variant of their master: first
+# every new cell of the ECO on setup paths with less than ECO_VT_MARGIN ps
+# of slack at SS; then, on such paths that pass through a new cell, the
+# slowest rev A stage per path and round; last, the driver of any pin
+# within 5 ps of the slew limit. The platform's R, L and SL variants of a
+# cell share one abstract: the same size, pins and obstructions, only the
+# implant layer differs. A swap therefore moves no cell and no wire, so
+# the routed database stays routed and the extraction stays valid. Flops,
+# clock gates, tie cells and cells on clock nets keep their masters. A
+# swap on a hold path below 0 ps at either corner is taken back. Writes
+# final.odb, final.def, final.v and reports/eco_vt.rpt.
 
 set build $::env(BUILD)
 set eco   $build/eco
@@ -58,9 +59,8 @@ foreach name [dict keys $new_cells] {
 #  Extraction and constraints
 # ----------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $eco/routed.spef
+# flow/eco_extract.tcl wrote the SPEF in a session of its own, since a
+# database written after the extraction loses wires in the GDS.
 foreach corner $corners {
     read_spef -corner $corner $eco/routed.spef
 }
@@ -278,7 +278,7 @@ write_def     $eco/final.def
 write_verilog $eco/final.v
 
 set file [open $reports/eco_vt.rpt w]
-puts $file "setup margin: $margin ps at SS, own extraction of routed.odb"
+puts $file "setup margin: $margin ps at SS, own extraction of routed.odb (routed.spef)"
 puts $file [join $summary \n]
 puts $file "swapped to SL: [expr {[dict size $swapped] - [dict size $restored]}]"
 dict for {name old} $swapped {

@@ -76,13 +76,19 @@ $(ECO)/routed.odb: $(ECO)/placed.odb flow/eco_route.tcl
 	    echo "eco route: attempt $$attempt stopped on $$pin"; \
 	done; exit 1
 
+# The extraction runs in a session that writes nothing but the SPEF.
+$(ECO)/routed.spef: $(ECO)/routed.odb flow/eco_extract.tcl
+	rm -f $@
+	BUILD=$(BUILD) $(ECO_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO)/logs/eco_extract.log
+	test -s $@
+
 # Cells on setup paths below the margin at SS, new ones first, then rev A
 # stages of paths through new cells, and drivers near the slew limit take
 # the SL variant of their master on the routed database (same abstract,
 # so no cell or wire moves; flow/eco_vt.tcl). eco_cells.rpt, written with
 # placed.odb, names the new cells.
 ECO_VT_MARGIN ?= 10
-$(ECO)/final.odb: $(ECO)/routed.odb flow/eco_vt.tcl flow/eco_timing.tcl
+$(ECO)/final.odb: $(ECO)/routed.odb $(ECO)/routed.spef flow/eco_vt.tcl flow/eco_timing.tcl
 	rm -f $@
 	BUILD=$(BUILD) ECO_VT_MARGIN=$(ECO_VT_MARGIN) $(ECO_OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(ECO)/logs/eco_vt.log
 	test -s $@

@@ -66,7 +66,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): the CRC and four-state tests, signoff lock, design, bench, coverage and mutants, lock, design and bench of rev B, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command (run by `.ci/run`): the CRC and four-state tests, the SAT proof of rev B's surviving mutant 10 with its self-test, signoff lock, design, bench, coverage and mutants, lock, design and bench of rev B, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow |
 | `make cts`, `make groute`, `make route` | clock tree with scan restitch, global routing, repair on global-route parasitics |
 | `make balance` | clock balance on global-route parasitics |
@@ -74,17 +74,18 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make gds`, `make views` | the GDS stream, and the netlist, LEF, Liberty and SPEF for SS, TT and FF, and SDC for the functional and the shift mode |
 | `make signoff` | both revisions: `make signoff-reva`, then `make signoff-revb` |
 | `make signoff-reva` | rev A to GDS and views, then the whole `signoff run` with `--record`, the scan flush, the four-state test and the own target checks |
-| `make signoff-revb` | the rev B ECO on rev A's final database, its GDS and views under build/flow/eco, the whole `signoff run` of rev B, the scan flush, the four-state test on the patched RTL, the own target checks, the ECO's cell check and its timing report |
+| `make signoff-revb` | the rev B ECO on rev A's final database (patch, repair, route, threshold swap after the route), its GDS and views under build/flow/eco, the whole `signoff run` of rev B, the scan flush, the four-state test on the patched RTL, the own target checks, the ECO's cell check and its timing report |
 | `make own-checks`, `make own-checks-selftest` | SLVT share, outline, south pin order, decide and APB region density, clock latency spread, clock pin slew and decide-cycle slack on the final database, and the test that each of them fails on a bad input |
 | `make eco-sources`, `make eco-bench` | the rev B copy of RTL and bench with the patches of eco/, and its sign-off checks |
-| `make eco`, `make eco-check` | the rev B ECO on the routed rev A database, and the count of its changed cells |
+| `make eco`, `make eco-check` | the rev B ECO on the routed rev A database, and the count of its added, moved and resized cells |
+| `make mutant-proofs` | `tests/mutant_proofs.sh`: the SAT proof that rev B's surviving mutant 10 is equivalent, and its self-test |
 | `make layout-image`, `make image`, `make eco-image` | the routed and the placed picture, and the region that the ECO changed |
 | `make scan-shift` | the chain flush of `tests/scan_shift.sh` on the placed database |
 | `make model` | the Murphi models of the link messages and the decide pipeline |
 | `tests/crc_kat.sh` | CRC known answers and the lane's hash against a bytewise reference |
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
 
-build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. In signoff-6, rev A's part of `make signoff` took 2 hours 48 minutes on 8 threads from a clean checkout, and rev B's part 97 minutes. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
+build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. In signoff-6, rev A's part of `make signoff` took 2 hours 48 minutes on 8 threads from a clean checkout, and rev B's part 97 minutes; signoff-7 took longer (see runs/signoff-7.rst). The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
 
 ## Documents
 
