@@ -263,7 +263,9 @@ The ECO records are runs/eco-4.rst and runs/eco-5.rst.
      - Tables of global route, detailed route and sign-off figures in the
        ECO records. Attempt 3 was judged without parasitics on the new nets
        (eco-4), attempt 4 without any on rev A's clock nets, 115 to 145 ps
-       too kind, and attempt 5 is 24 to 28 ps too kind (eco-5, open)
+       too kind, and attempt 5 is 24 to 28 ps too kind (eco-5); a threshold
+       swap after the route closes the rest, setup +1.1 ps at SS in
+       signoff-7 (eco-6)
    * - RB-6
      - CRC error for S = 100 with E = 110. If the reply's base were 99, the
        outstanding numbers would reach 620 while ack stays 99, and entry 620

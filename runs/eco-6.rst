@@ -10,9 +10,9 @@ setup by 22.9 ps at SS on six endpoints after its scratch route, all from
 ``u_decide.ack_seq_q[11]``. This record adds a scripted stage after the
 ECO's detailed route, ``flow/eco_vt.tcl`` (3e74f62), and gives its result
 on that same routed database (scratch folder, own extraction with the
-platform's rules, as ``flow/final.tcl`` does). The release run at 3e74f62
-builds the whole chain from a clean checkout; its figures are in
-runs/signoff-7.rst.
+platform's rules, as ``flow/final.tcl`` does). The release run signoff-7 built the
+whole chain from a clean checkout of 3e74f62 and gave the same timing
+figures (runs/signoff-7.rst).
 
 2 The path after the route
 ==========================
@@ -88,6 +88,11 @@ cell whose macro pins are constant; tie cells are now left out.
 ==================
 
 - The stage's result here is on a scratch route of the fifth attempt
-  routed at 8 threads; the make target routes at 4 threads, so the
-  release run's route and swaps need not be the same.
+  routed at 8 threads; the make target routes at 4 threads. signoff-7's
+  route gave the same figures before and after the swaps.
 - The cell limit is still missed (460 counted against 300).
+- Only timing, the frozen check and the ECO's own check were run on the
+  scratch result; routing, DRC and LVS were not. In signoff-7 they failed,
+  because this form of the stage wrote its database from the session that
+  had extracted it (runs/signoff-7.rst, section 3). The extraction now runs
+  in a session of its own (flow/eco_extract.tcl, e0e626b).

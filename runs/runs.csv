@@ -54,3 +54,6 @@ eco-5-f-routed,22232c0 (scratch folder; own extraction),ECO final (rev B),-22.9,
 eco-5-g,22232c0 with repair margins 60 and 70 ps (not kept),ECO global route (rev B),-1.0,-0.001,7.9,,,,eco-5.rst
 signoff-6,af3349b (clean checkout; one make signoff of both revisions),final,1.1,0,7.9,,0,,signoff-6.rst
 signoff-6-revb,af3349b (same run; rev B part),ECO final (rev B),-127.9,-9.127,7.9,,0,,signoff-6.rst
+eco-6,3e74f62 stage on eco-5 trial f's scratch route (own extraction),ECO final (rev B),1.1,0,7.9,,0,,eco-6.rst
+signoff-7,3e74f62 (clean checkout; one make signoff of both revisions),final,1.1,0,7.9,,0,,signoff-7.rst
+signoff-7-revb,3e74f62 (same run; rev B part; routing check failed on the swap stage's database write),ECO final (rev B),1.1,0,7.9,,,,signoff-7.rst

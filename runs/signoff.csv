@@ -16,17 +16,17 @@ dwm_top,wire_length_um,808686
 dwm_top-revb,bench_ingest_pct,100
 dwm_top-revb,bench_short_reuse_converted_pct,25
 dwm_top-revb,bench_short_reuse_ingest_pct,83
-dwm_top-revb,cell_area_um2,9545.61
+dwm_top-revb,cell_area_um2,9548.46
 dwm_top-revb,core_area_um2,42169.6
 dwm_top-revb,die_area_um2,43115
-dwm_top-revb,eco_cells,431
+dwm_top-revb,eco_cells,452
 dwm_top-revb,excepted_endpoints,25368
 dwm_top-revb,exceptions,15
-dwm_top-revb,hold_slack_ns,0.00792
+dwm_top-revb,hold_slack_ns,0.007884
 dwm_top-revb,max_delays_ns,7
 dwm_top-revb,period_ns,1
-dwm_top-revb,power_mw,154.513
-dwm_top-revb,setup_slack_ns,-0.127867
-dwm_top-revb,synth_cells,65476
+dwm_top-revb,power_mw,154.51
+dwm_top-revb,setup_slack_ns,0.001105
+dwm_top-revb,synth_cells,65429
 dwm_top-revb,timed_endpoints,45518
-dwm_top-revb,wire_length_um,817788
+dwm_top-revb,wire_length_um,817033

@@ -8,55 +8,56 @@ The picture is the routed layout of rev A from run signoff-5 (made by `make layo
 
 ## Revisions
 
-Both revisions are built by `make signoff`. Rev A is signed off, and it is the revision to instantiate. Rev B, the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`, is built, routed and checked, but it is not signed off: its decide cycle misses the 1.0 GHz setup target and the ECO adds more cells than the 300 allowed (see below), which signoff/pending lists. `make signoff` therefore ends with a non-zero status, from rev B's part.
+Both revisions are built by `make signoff`. Rev A is signed off, and it is the revision to instantiate. Rev B, the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`, is built, routed and checked, but it is not signed off: the ECO adds more cells than the 300 allowed, which signoff/pending lists, and signoff-7's rev B database failed routing, DRC and LVS through a fault of a new flow stage, fixed since (see below). `make signoff` therefore ends with a non-zero status, from rev B's part.
 
-- signoff-6 (runs/signoff-6.rst): one `make signoff` from a clean checkout of commit af3349b, with build/ linked to an empty folder and 8 threads, built both revisions in one go (4 hours 25 minutes, exit status 2). Rev A ended in SIGNOFF PASS with 28 checks, the lock compared, and repeated every figure of signoff-5. Rev B ended in SIGNOFF FAIL on one slew pin, with setup and the cell goal open: setup -127.9 ps at SS, 431 cells added.
-- Rev B's rule is judged from the result queue's slot registers, as (s - ack - 1) mod 2^16 < 512 (specification section 10). signoff-6 built the fourth attempt at its decide cycle, which repairs the ECO's new nets. The fifth attempt, committed at 22232c0 after signoff-6 had started, judges and repairs on rev A's extraction merged with estimates of the new nets. Routed in a scratch folder, it misses setup by 22.9 ps on six endpoints and adds 452 cells (runs/eco-5.rst). It has not been through `make signoff`.
+- signoff-7 (runs/signoff-7.rst): one `make signoff` from a clean checkout of commit 3e74f62, with build/ linked to an empty folder and 8 threads, built both revisions in one go (5 hours 28 minutes, exit status 2). Rev A ended in SIGNOFF PASS with 28 checks, the lock compared, and repeated every figure of signoff-6 and signoff-5. Rev B met setup for the first time (+1.1 ps at SS, own decide-cycle check +25.2 ps) and the slew limit, but ended in SIGNOFF FAIL: the pending rows of signoff-6 for setup and slew had nothing left to list (a failure for the sign-off command), the threshold-swap stage wrote its database from the session that had extracted it, which lost the router's patches and 8 wires in the GDS (routing, DRC and LVS fail), and the cell goal stays open at 452.
+- Commit e0e626b, after signoff-7, extracts in a session that writes only the SPEF (as rev A's flow does) and removes the two stale pending rows. It has not been through a whole `make signoff`; runs/signoff-7.rst, section 5, gives the re-run of rev B's last stages on signoff-7's routed database where it has ended.
+- signoff-6 (runs/signoff-6.rst, commit af3349b) was the previous clean run: rev A SIGNOFF PASS, rev B setup -127.9 ps at SS.
 
 ## Targets and results
 
-The targets of the requirements are listed against the measured figures of both revisions below. Timing is the sign-off command's, on its own extraction of the routed database, with 5% OCV and propagated clocks. Both revisions' figures are from signoff-6 (commit af3349b); rev A's equal signoff-5's.
+The targets of the requirements are listed against the measured figures of both revisions below. Timing is the sign-off command's, on its own extraction of the routed database, with 5% OCV and propagated clocks. Both revisions' figures are from signoff-7 (commit 3e74f62); rev A's equal signoff-6's and signoff-5's.
 
-| target | required | rev A (signoff-6) | rev B (signoff-6) |
+| target | required | rev A (signoff-7) | rev B (signoff-7) |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | +1.1 ps WNS (func), TNS 0 | **-127.9 ps WNS (func), 169 endpoints; misses** (listed in signoff/pending); +150.0 ps at TT |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | +1.1 ps WNS (func), TNS 0 | +1.1 ps WNS (func) at SS, TNS 0; +150.7 ps at TT, +211.8 ps at FF |
 | hold at FF | slack >= 0 | +7.9 ps WNS (func and shift) | +7.9 ps WNS (func and shift) |
-| scan shift mode | 100 MHz, setup and hold >= 0 | setup +448.0 ps at SS, hold +7.9 ps at FF | setup +448.1 ps at SS, hold +7.9 ps at FF |
+| scan shift mode | 100 MHz, setup and hold >= 0 | setup +448.0 ps at SS, hold +7.9 ps at FF | setup +444.3 ps at SS, hold +7.9 ps at FF |
 | uncertainty | 30 ps setup, 8 ps hold | in constraints/func.sdc and shift.sdc; sdc check passes | same constraints; sdc check passes |
 | APB clock | 100 MHz, asynchronous | 10 ns; crossings bounded by set_max_delay; crossings check passes | crossings check passes, with the new CTRL bit among the qualified crossings |
-| port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; port skew 27.6 ps at SS in func mode (limit 50 ps) | port skew 27.4 ps at SS in func mode |
+| port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; port skew 27.6 ps at SS in func mode (limit 50 ps) | port skew 27.3 ps at SS in func mode |
 | clock pin slew | 60 ps at TT | 26.6 ps | 26.5 ps |
-| slew, capacitance, fanout | library limits | electrical check passes | **one pin over at SS, `_64781_/A` 323.7 ps against 320 ps; fails** (listed in signoff/pending) |
+| slew, capacitance, fanout | library limits | electrical check passes | no pin over; worst 313.4 ps at SS (limit 320 ps) |
 | outline | about 2:1, 52% at start, fixed at RTL freeze | die 292.46 x 147.42 um (43,115 um2, goal at most 43,200), fixed at RTL freeze (commit 1a1666b) | same outline (frozen check) |
-| size | about 48,000 placed cells, 18 macros | 65,115 cells in the sign-off count (54,841 synthesized), 18 macros | 65,538 cells, 18 macros |
-| ECO | at most 300 cells added or moved near the decide logic; clock tree, pins, macros and placement frozen | | **431 added (3 flops, 59 repair cells, 3 hold buffers), 0 moved, 8 removed; goal and own check fail** (listed in signoff/pending); frozen check passes with the new flops and removed cells excepted |
+| size | about 48,000 placed cells, 18 macros | 65,115 cells in the sign-off count (54,841 synthesized), 18 macros | 65,559 cells, 18 macros |
+| ECO | at most 300 cells added or moved near the decide logic; clock tree, pins, macros and placement frozen | | **452 added (319 logic, 125 repair buffers, 5 hold buffers, 3 flops), 0 moved, 8 removed, 8 rev A cells resized by the threshold swap (own check: 460 counted); goal and own check fail** (listed in signoff/pending); frozen check passes with the new flops and removed cells excepted |
 | south pin order | lane 0, lane 1, link out, link in, rc, completions | own check passes | own check passes |
-| routing layers | M1 to M7 | signals on M2 to M7, supplies up to M7; 0 router violations | 0 router violations, routing check passes |
-| SLVT share | at most 25% of cells | 1.3% (844 cells, own check) | 1.4% (937 of 65,538 cells) |
+| routing layers | M1 to M7 | signals on M2 to M7, supplies up to M7; 0 router violations | 0 router markers; **routing check fails on signoff-7's database** (patches lost by the swap stage's database write, fixed at e0e626b) |
+| SLVT share | at most 25% of cells | 1.3% (844 cells, own check) | 1.64% (1,075 of 65,559 cells) |
 | static IR drop | at most 2% per rail | 1.50% at 153.2 mW (estimate: typical-only SRAM views) | 1.50% at 154.5 mW |
-| DRC and LVS | no error class beyond a stock block's | both pass | both pass |
+| DRC and LVS | no error class beyond a stock block's | both pass | **both fail on signoff-7's database** (same cause: 8 M2 wires missing from the GDS, spacing and enclosure markers), fixed at e0e626b |
 | equivalence | final netlist equal to the synthesized one, and to the RTL | equiv and rtl pass | equiv passes against the ECO's patched netlist; rtl passes against the patched RTL |
 | scan | full scan, 8 chains | 8 chains, 8,146 scan flops; `tests/scan_shift.sh` on the final database: 16 passed | 8 chains, 8,149 scan flops; 16 passed |
 | sustained ingest at 60% hits | at least 99% (bench_ingest_pct) | 100% | 100%; short-reuse run: 25% of hits converted, ingest 83% |
 | coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30 (survivor 10 equivalent by argument), 20 of 20 |
-| decide-cycle slack (own) | at least 150 ps at SS | 171.9 ps | **-98.5 ps against 0 ps for rev B; fails** |
-| clock latency spread (own bar) | at most 100 ps | 80.3 ps at SS, 64.7 ps at FF | 80.3 ps at SS, 69.9 ps at FF |
-| verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed, lock compared) | SIGNOFF FAIL (26 passed; electrical failed on one slew pin, 323.7 ps against 320 ps; slack and goals open); not signed off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30 (survivor 10 proved equivalent by tests/mutant_proofs.sh), 20 of 20 |
+| decide-cycle slack (own) | at least 150 ps at SS | 171.9 ps | +25.2 ps against 0 ps for rev B |
+| clock latency spread (own bar) | at most 100 ps | 80.3 ps at SS, 64.7 ps at FF | 80.3 ps at SS, 67.9 ps at FF |
+| verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed, lock compared) | SIGNOFF FAIL (23 passed; routing, drc, lvs failed on the swap stage's database write, slack and electrical on stale pending rows; goals open); not signed off |
 
-Rev A is signed off: the whole run ended in SIGNOFF PASS, with the scan flush (16 of 16), the four-state test (55 of 55) and the own target checks (7 of 7) passing. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst), and signoff-5 and signoff-6 repeated every figure of signoff-4 from clean checkouts, so the flow is repeatable at 8 threads.
+Rev A is signed off: the whole run ended in SIGNOFF PASS, with the scan flush (16 of 16), the four-state test (55 of 55) and the own target checks (7 of 7) passing. The RTL is frozen at commit 1a1666b (runs/rtl_freeze.rst), and signoff-5, signoff-6 and signoff-7 repeated every figure of signoff-4 from clean checkouts, so the flow is repeatable at 8 threads.
 
-Rev B is not signed off. The rule comes from one unacknowledged flag per result-queue slot, formed from that slot's registers and selected by the read pointer, as the design review asked (doc/design_review.rst, RB-1 to RB-10), and rev A's decide logic is expanded on the flags up to a set point of rev A's required times. The ECO is proved equal to the patched netlist, passes equiv, rtl, frozen, DRC, LVS, hold, the bench, coverage and mutants, and routes with no marker. In signoff-6 it misses three times. Setup misses by 127.9 ps at SS on 169 endpoints, all reached from the slot registers, `ack_seq_q` or the new CTRL flop: the ECO now buffers and sizes its new nets, but judged that repair on estimates that gave rev A's clock nets no parasitics, 115 to 145 ps too kind. One rev A pin, which the repair held, ends 3.7 ps over the slew limit. The ECO adds 431 cells against 300. Five attempts have been made (eco-3, two in eco-4, two in eco-5), so all three stay listed. The fifth attempt, at the checkout's head, judges on rev A's extraction merged with estimates and misses by 22.9 ps in a scratch route, with 452 cells. The own decide-cycle check holds rev B to the sign-off requirement of 0 ps, while rev A keeps its 150 ps bar.
+Rev B is not signed off. The rule comes from one unacknowledged flag per result-queue slot, formed from that slot's registers and selected by the read pointer, as the design review asked (doc/design_review.rst, RB-1 to RB-10), and rev A's decide logic is expanded on the flags up to a set point of rev A's required times. The ECO is proved equal to the patched netlist and passes equiv, rtl, frozen, hold, the bench, coverage and mutants. In signoff-7 its timing is met: after the route, a threshold swap gives the SL variant of the same cell (same abstract, so no cell or wire moves) to 4 new cells and 8 rev A cells on the rule's paths and to one driver near the slew limit, which took setup at SS from -22.9 ps to +1.1 ps (runs/eco-6.rst). Two misses remain. The ECO adds 452 cells against 300, since the four slot compares and the buffers that bring `ack_seq_q` 100 um to the slots alone come to about 250 (runs/eco-5.rst); it stays listed after six attempts. And signoff-7's rev B database failed routing, DRC and LVS because the swap stage wrote it from the session that had extracted it; e0e626b extracts in a session of its own, as rev A's flow does, but has not been through a whole `make signoff`. The own decide-cycle check holds rev B to the sign-off requirement of 0 ps, while rev A keeps its 150 ps bar.
 
 ## Known weaknesses
 
-- Rev B's decide cycle and size: signoff-6 built the fourth attempt, whose repair of the new nets was judged on global-route estimates that gave rev A's clock nets no parasitics, and it missed setup by 127.9 ps at SS. The fifth attempt (22232c0) judges and repairs on rev A's extraction merged with estimates of the new nets. Its scratch route misses by 22.9 ps on six endpoints, 24 to 28 ps below its own judgement, and a post-route sizing stage on the extracted database is the next step. The cell limit of 300 is missed by both (431 and 452): the four slot compares and the buffers that bring `ack_seq_q` 100 um to the slots alone come to about 250 cells (runs/eco-5.rst).
-- The checkout is ahead of signoff-6's commit in rev B's ECO scripts only (22232c0: flow/eco.tcl, flow/eco_expand.tcl, flow/spef_merge.py, mk/eco_flow.mk). A `make signoff` at the checkout rebuilds rev A as signoff-6 did and builds rev B's fifth attempt, which has not been through the sign-off command.
+- Rev B's size: 452 cells added against the specification's 300 (460 in the own check, which counts the 8 rev A cells that the threshold swap resized). The per-slot rule needs about 250 cells for the compares and the buffering of `ack_seq_q` alone on this placement (runs/eco-5.rst).
+- The checkout is ahead of signoff-7's commit 3e74f62: b4df0f1 adds the mutant proof to `make ci`, and e0e626b changes rev B's last stages (flow/eco_extract.tcl, flow/eco_vt.tcl, mk/eco_flow.mk) and removes two stale rows from signoff/pending. A `make signoff` at the checkout rebuilds rev A as signoff-7 did; rev B with e0e626b has not been through a whole `make signoff`.
 - The rtl check of both revisions is not a full proof: about 260 compare points in the lane hashes (`crc_term_q`, `fp_term_q`) rest on the command's 20,000 random cycles. The equiv check proves the final netlists against the synthesized ones in full.
 - The closure reroute moves clock wires near its changes, which moved one hold path by 20 ps in signoff-3; the polish stage repairs it. The incremental router stops on DRT-1231 on unchanged pins (in signoff-5 and signoff-6, on `u_decide.push1_crc[17]/D`) and is started again in a new session with the stuck pin's nets unrouted.
 - The scan flush needs 1 ps of delay on flop outputs in its zero-delay simulation, since the leaf balance gives chain neighbours different numbers of tree buffers.
 - The bench accepts a reference to an entry evicted up to nine decisions earlier, the largest distance that the pipeline allows. Its rule for taking CRC_ERROR counts only frames already sent, while the interface counts every decided frame, and the errored-range flag of the completion unit relies on CRC_ERROR being taken only for an outstanding frame.
-- Surviving mutants: control mutant 109 (`access_any` of cache bank 2 stuck at 1) only loads an address register in idle cycles, which no output uses. Of the second draw, 14 (the scan enable of the DROPPED counter's clock gate stuck at 1) and 94 (`record1_seq[0]` of a completion write) are equivalent by reasoning, not by proof: the extra clock edges load the same count, and `record1_seq[0]` is always the inverse of `record0_seq[0]` after reset. 16 (the top bit of CRC_ERRORS) can differ but needs 2^31 error reports, far beyond any bench run. 25, 26 and 100 are now killed by test=stalls and the link check in core reset. Rev B's draw in signoff-6 left 10 (bit 8 of `ack - frame` tied to 0 at the input of the completion unit's compare `16'(ack - frame) < 16'h8000`), which is equivalent by argument, not by proof: the compare reads only bit 15.
+- Surviving mutants: control mutant 109 (`access_any` of cache bank 2 stuck at 1) only loads an address register in idle cycles, which no output uses. Of the second draw, 14 (the scan enable of the DROPPED counter's clock gate stuck at 1) and 94 (`record1_seq[0]` of a completion write) are equivalent by reasoning, not by proof: the extra clock edges load the same count, and `record1_seq[0]` is always the inverse of `record0_seq[0]` after reset. 16 (the top bit of CRC_ERRORS) can differ but needs 2^31 error reports, far beyond any bench run. 25, 26 and 100 are now killed by test=stalls and the link check in core reset. Rev B's draw in signoff-6 and signoff-7 left 10 (bit 8 of `ack - frame` tied to 0 at the input of the completion unit's compare `16'(ack - frame) < 16'h8000`), which `tests/mutant_proofs.sh` proves equivalent with a SAT run on that compare (it reads only bit 15), and whose self-test sees the proof fail with bit 15 tied instead.
 
 ## Tools
 
