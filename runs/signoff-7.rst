@@ -148,8 +148,43 @@ Decide-cycle slack (own)     +25.2 ps (limit 0 ps for rev B)
 - Rev B is not signed off. Its cell count misses the specification's ECO
   limit (452 against 300), and this run's database failed routing, DRC
   and LVS through the stage fault above. The fix (e0e626b) has not been
-  through a whole ``make signoff``; the re-run of rev B's last stages on
-  this run's routed database is recorded below when it has ended.
+  through a whole ``make signoff``; section 5 gives the re-run of rev B's
+  last stages on this run's routed database.
 - The surviving mutant of rev B's draw is 10 again; tests/mutant_proofs.sh
   (b4df0f1) proves it equivalent with a SAT run.
 
+
+5 Re-run of rev B's last stages at e0e626b
+==========================================
+
+After the run, rev B's last stages were run again at e0e626b in a scratch
+clone and build folder that held signoff-7's own rev B databases (placed
+and routed) and rev A's final database: ``make`` of the ECO's final
+database and GDS (the new extraction session, the threshold swap, the
+stream), ``make views``, and ``signoff run`` on rev B's configuration
+without ``--record``. It was not a whole ``make signoff``, and the scan
+flush, four-state test and own checks were not run again on it.
+
+The swap repeated signoff-7's (12 cells, 8 of rev A, setup +1.1 ps), and
+the stream joined no path (0 warnings, against 8 in signoff-7).
+
+::
+
+    PASS  routing      6 of 6 items passed, 1144 s
+    PASS  lvs          7 of 7 items passed, 390 s
+    PASS  drc          3 of 3 items passed, 2321 s
+    PASS  slack        36 of 36 items passed, 199 s
+    PASS  electrical   13 of 13 items passed, 193 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail eco_cells: 452 (at most 300)
+    FAIL  record       17 of 19 items passed, 0 s
+            fail eco_cells: 452, recorded as 431 (within 8.62)
+            fail setup_slack_ns: 0.001105, recorded as -0.12787 (within 0.02)
+    SIGNOFF FAIL dwm_top-revb (not signed off): 28 passed; failed: record; open: goals
+
+Every check but two passed. The record check compared the figures with the
+clone's runs/signoff.csv, which still held signoff-6's rev B rows; the
+checkout's runs/signoff.csv now holds signoff-7's (452 cells, +1.1 ps),
+which the figures match. The cell goal stays open. With those rows, rev B
+at e0e626b is expected to end in SIGNOFF OPEN on the cell goal alone, which
+a whole ``make signoff`` has not yet shown.

@@ -11,7 +11,7 @@ The picture is the routed layout of rev A from run signoff-5 (made by `make layo
 Both revisions are built by `make signoff`. Rev A is signed off, and it is the revision to instantiate. Rev B, the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`, is built, routed and checked, but it is not signed off: the ECO adds more cells than the 300 allowed, which signoff/pending lists, and signoff-7's rev B database failed routing, DRC and LVS through a fault of a new flow stage, fixed since (see below). `make signoff` therefore ends with a non-zero status, from rev B's part.
 
 - signoff-7 (runs/signoff-7.rst): one `make signoff` from a clean checkout of commit 3e74f62, with build/ linked to an empty folder and 8 threads, built both revisions in one go (5 hours 28 minutes, exit status 2). Rev A ended in SIGNOFF PASS with 28 checks, the lock compared, and repeated every figure of signoff-6 and signoff-5. Rev B met setup for the first time (+1.1 ps at SS, own decide-cycle check +25.2 ps) and the slew limit, but ended in SIGNOFF FAIL: the pending rows of signoff-6 for setup and slew had nothing left to list (a failure for the sign-off command), the threshold-swap stage wrote its database from the session that had extracted it, which lost the router's patches and 8 wires in the GDS (routing, DRC and LVS fail), and the cell goal stays open at 452.
-- Commit e0e626b, after signoff-7, extracts in a session that writes only the SPEF (as rev A's flow does) and removes the two stale pending rows. It has not been through a whole `make signoff`; runs/signoff-7.rst, section 5, gives the re-run of rev B's last stages on signoff-7's routed database where it has ended.
+- Commit e0e626b, after signoff-7, extracts in a session that writes only the SPEF (as rev A's flow does) and removes the two stale pending rows. It has not been through a whole `make signoff`. Re-run at e0e626b on signoff-7's own routed rev B database (extraction, swap, GDS, views and `signoff run`, in a scratch folder; runs/signoff-7.rst, section 5), rev B passed routing, DRC, LVS, slack and electrical, 28 checks in all; only the cell goal (open) and the record check (the scratch clone's runs/signoff.csv still held signoff-6's rev B rows, which the checkout now replaces) did not pass.
 - signoff-6 (runs/signoff-6.rst, commit af3349b) was the previous clean run: rev A SIGNOFF PASS, rev B setup -127.9 ps at SS.
 
 ## Targets and results
