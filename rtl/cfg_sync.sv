@@ -46,10 +46,13 @@ module cfg_sync (
   assign loop_turn = req_sync != loop_ack;
 
   // The APB side holds its configuration bit stable while req differs from
-  // ack, so it is captured here without a synchronizer.
+  // ack, so it is captured here without a synchronizer. In a core reset ack
+  // follows req without a turn, so the core turns, captures the
+  // configuration and loads the snapshot only on a toggle of req made after
+  // the reset, and a snapshot that the APB side may be sampling is kept.
   always_ff @(posedge clk) begin
     if (rst) begin
-      loop_ack     <= 1'b0;
+      loop_ack     <= req_sync;
       dedup_enable <= 1'b1;
     end else if (loop_turn) begin
       loop_ack     <= !loop_ack;

@@ -208,30 +208,28 @@ module rc_port (
   // Acknowledgments
   // ---------------------------------------------------------------------------
 
-  // Every acknowledgment is ignored until one marked as SYNC arrives in a
-  // cycle after the SYNC handshake. A later one marked as SYNC is ignored.
-  // The handshake flag is delayed one cycle to line up with the input
-  // register of the acknowledgment.
+  // Every acknowledgment is ignored until one marked as SYNC arrives in the
+  // cycle of the SYNC handshake or later. A later one marked as SYNC is
+  // ignored. The handshake flag and the input register of the
+  // acknowledgment are set at the same edge, so an acknowledgment of the
+  // handshake cycle meets the flag in the next cycle.
   logic ack_valid_q;
   logic ack_sync_q;
   logic sync_sent;
-  logic sync_sent_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_valid_q <= 1'b0;
       ack_sync_q  <= 1'b0;
       sync_sent   <= 1'b0;
-      sync_sent_q <= 1'b0;
       rc_synced   <= 1'b0;
     end else begin
       ack_valid_q <= rc_ack_valid;
       ack_sync_q  <= rc_ack_sync;
-      sync_sent_q <= sync_sent;
       if (rc_req_valid && rc_req_ready && (rc_req_op == OP_SYNC)) begin
         sync_sent <= 1'b1;
       end
-      if (ack_valid_q && ack_sync_q && sync_sent_q) begin
+      if (ack_valid_q && ack_sync_q && sync_sent) begin
         rc_synced <= 1'b1;
       end
     end
