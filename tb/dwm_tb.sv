@@ -273,6 +273,9 @@ module dwm_tb;
   int                engine_ready_percent;
   bit                engine_stop_ready;
   longint            engine_last_due;
+  bit                engine_sync_early;
+  bit                engine_sync_flush;
+  bit                engine_early_own;
 
   // Long runs
   int                forgotten_index;
@@ -375,6 +378,7 @@ module dwm_tb;
     synced              = 0;
     sync_ack_edge       = 0;
     rc_held             = 0;
+    engine_early_own    = 0;
     link_state          = LINK_DOWN;
     init_epoch          = 0;
     last_init_epoch     = -1;
@@ -873,9 +877,31 @@ module dwm_tb;
   // Metadata engine
   // ==========================================================================
 
+  // With engine_sync_early the engine acknowledges a SYNC in its handshake
+  // cycle: an older SYNC still owed at the head of the queue, else this one.
   always @(negedge clk) begin
-    rc_req_ready <= !engine_stop_ready && chance(engine_ready_percent);
-    if (engine_queue.size() != 0 && engine_queue[0].due <= cycle + 1) begin
+    bit        ready;
+    bit        early;
+    bit        owed;
+    bit        due;
+    engine_ack item;
+    ready        = !engine_stop_ready && chance(engine_ready_percent);
+    rc_req_ready <= ready;
+    early        = engine_sync_early && ready && rc_req_valid === 1'b1 && rc_req_op === 2'd2;
+    owed         = 0;
+    if (engine_queue.size() != 0)
+      owed = engine_queue[0].sync;
+    if (early && !owed) begin
+      item      = new();
+      item.due  = cycle + 1;
+      item.sync = 1;
+      engine_queue.push_front(item);
+      engine_early_own = 1;
+    end
+    due = 0;
+    if (engine_queue.size() != 0)
+      due = engine_queue[0].due <= cycle + 1 || early;
+    if (due) begin
       rc_ack_valid <= 1'b1;
       rc_ack_sync  <= engine_queue[0].sync;
     end else begin
@@ -895,13 +921,18 @@ module dwm_tb;
     engine_queue.push_back(item);
   endfunction
 
+  function automatic bit sync_handshake_now();
+    return rc_req_valid === 1'b1 && rc_req_ready && rc_req_op === 2'd2;
+  endfunction
+
+  // A SYNC acknowledgment counts from the cycle of the SYNC handshake on
   function automatic void engine_delivered(longint tick);
     engine_ack item;
     item = engine_queue.pop_front();
     if (!checking || !core_running(tick))
       return;
     if (!synced) begin
-      if (item.sync && !expect_sync && tick > sync_handshake_edge) begin
+      if (item.sync && (!expect_sync || sync_handshake_now())) begin
         synced        = 1;
         sync_ack_edge = tick;
         if (link_state == LINK_UP && !error_taken)
@@ -953,7 +984,12 @@ module dwm_tb;
       if (rc_req_ready) begin
         expect_sync         = 0;
         sync_handshake_edge = tick;
-        engine_push(1, tick);
+        if (engine_sync_flush)
+          engine_queue.delete();
+        if (engine_early_own)
+          engine_early_own = 0;
+        else
+          engine_push(1, tick);
       end
       return;
     end
@@ -2041,6 +2077,10 @@ module dwm_tb;
     engine_latency      = 60;
     partner_ack_latency = 120;
 
+    // Seed 2 acknowledges every SYNC in its handshake cycle, from power-up on
+    engine_sync_early = seed % 2 == 0;
+    engine_sync_flush = engine_sync_early;
+
     // Both resets from the start state, with accesses right after release
     fork
       begin
@@ -2160,8 +2200,41 @@ module dwm_tb;
       queue_segment(1, twin, 2);
       drain(3000);
     end
+
+    // Core reset with an older SYNC still owed, whose acknowledgment then
+    // comes in the handshake cycle of the next SYNC. The next SYNC's own
+    // acknowledgment comes long after the INIT_REPLY, so the lanes are late
+    // if only that one is counted.
+    engine_sync_flush = 1;
+    for (int round = 0; round < 3; round++) begin
+      engine_sync_early = 0;
+      engine_latency    = 2500;
+      core_reset_pulse(4);
+      wait_sync_handshake(100);
+      cycles(20 + random_below(60));
+      engine_sync_early = 1;
+      core_reset_pulse(4 + random_below(8));
+      wait_up(2000);
+      engine_sync_early = 0;
+      engine_latency    = 60;
+      traffic_burst(6);
+      drain(8000);
+    end
     settle();
     check_registers();
+  endtask
+
+  task automatic wait_sync_handshake(int limit);
+    int waited;
+    waited = 0;
+    while (expect_sync || !core_running(cycle)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no SYNC handshake %0d cycles after reset", limit));
+        return;
+      end
+    end
   endtask
 
   task automatic test_link();
