@@ -25,6 +25,7 @@ MODEL_RUNS  := link_messages link_messages_wide \
 
 MODEL_FAULT_RUNS := link_sync_rule link_reply_rule \
                     link_seed1 link_seed2 link_seed3 link_seed4 link_seed5 \
+                    link_seed6 \
                     pipeline_admission pipeline_victim_hit \
                     pipeline_seed1 pipeline_seed2 pipeline_seed3 pipeline_seed4
 
@@ -47,6 +48,7 @@ model-link_seed2:               MODEL_SET    := SEED=2
 model-link_seed3:               MODEL_SET    := SEED=3
 model-link_seed4:               MODEL_SET    := SEED=4
 model-link_seed5:               MODEL_SET    := SEED=5
+model-link_seed6:               MODEL_SET    := SEED=6
 model-pipeline_%:               MODEL_SOURCE := decide_pipeline
 model-pipeline_admission:       MODEL_SET    := ADMISSION=false
 model-pipeline_victim_hit:      MODEL_SET    := VICTIM_HITS=false

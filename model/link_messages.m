@@ -26,10 +26,10 @@ const
   -- Stale messages are never taken, and fresh ones always are
   FRESHNESS    : true;
 
-  -- rc_port ignores acknowledgments until its SYNC is accepted, and the engine
-  -- drops every request it has not acknowledged when it accepts a SYNC. Setting
-  -- this to false gives the rc_ack_sync rule alone, which counts a stale
-  -- acknowledgment after three resets in a row.
+  -- rc_port ignores acknowledgments before the step that accepts its SYNC, and
+  -- the engine drops every request it has not acknowledged when it accepts a
+  -- SYNC. Setting this to false gives the rc_ack_sync rule alone, which counts
+  -- a stale acknowledgment after three resets in a row.
   SYNC_FLUSH   : true;
 
   -- Seeded faults, 0 for the design as specified
@@ -38,6 +38,7 @@ const
   --   3  INIT_REPLY grant added to the credits instead of loaded
   --   4  no errored range, frames after S released by the reply base
   --   5  errored range still applied after recovery ends
+  --   6  SYNC acknowledgment in the step of the SYNC handshake ignored
   SEED         : 0;
 
 -- =============================================================================
@@ -468,29 +469,7 @@ end;
 -- Block: rc_port and cpl_unit
 -- =============================================================================
 
-rule "rc request accepted"
-  rcq_count > 0 & engine_count < ENGINE_DEPTH
-==>
-begin
-  if rcq[0].sync then
-    sync_sent := true;
-    if SYNC_FLUSH then
-      undefine engine;
-      engine_count := 0;
-    endif;
-  endif;
-  engine[engine_count] := rcq[0];
-  engine_count := engine_count + 1;
-  for i : 0..RCQ_DEPTH-2 do
-    rcq[i] := rcq[i+1];
-  endfor;
-  undefine rcq[RCQ_DEPTH-1];
-  rcq_count := rcq_count - 1;
-end;
-
-rule "rc acknowledgment"
-  engine_count > 0
-==>
+procedure acknowledge (handshake : boolean);
 var request : request_t;
     counted : boolean;
 begin
@@ -504,6 +483,8 @@ begin
   counted := false;
   if SYNC_FLUSH & !sync_sent then
     -- acknowledgment of a request from before the reset
+  elsif SEED = 6 & handshake then
+    -- seeded fault
   elsif SEED = 1 then
     synced := true;
     counted := true;
@@ -521,6 +502,46 @@ begin
   else
     assert !request.fresh | request.sync "rc acknowledgment lost";
   endif;
+end;
+
+-- In the step that accepts a SYNC, the engine can also acknowledge the oldest
+-- request it owes. That is one from before a core reset, or else the new SYNC,
+-- and rc_port takes it as the SYNC acknowledgment if it is marked.
+ruleset ack_head : boolean do
+  rule "rc request accepted"
+    rcq_count > 0 & engine_count < ENGINE_DEPTH & (ack_head -> rcq[0].sync)
+  ==>
+  var acked : boolean;
+  begin
+    acked := false;
+    if rcq[0].sync then
+      sync_sent := true;
+      if ack_head & engine_count > 0 then
+        acknowledge(true);
+        acked := true;
+      endif;
+      if SYNC_FLUSH then
+        undefine engine;
+        engine_count := 0;
+      endif;
+    endif;
+    engine[engine_count] := rcq[0];
+    engine_count := engine_count + 1;
+    for i : 0..RCQ_DEPTH-2 do
+      rcq[i] := rcq[i+1];
+    endfor;
+    undefine rcq[RCQ_DEPTH-1];
+    rcq_count := rcq_count - 1;
+
+    if ack_head & !acked then acknowledge(true); endif;
+  endrule;
+endruleset;
+
+rule "rc acknowledgment"
+  engine_count > 0
+==>
+begin
+  acknowledge(false);
 end;
 
 rule "release completion"
