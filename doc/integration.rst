@@ -200,11 +200,14 @@ into the core together with DEDUP_EN, by the same request and acknowledge
 of the configuration loop. Rev B is built by the ECO
 stage from rev A's routed database, and both are built by ``make signoff``.
 
-Rev A is the revision to instantiate. Rev B misses the 1.0 GHz setup
-target in its decide cycle and adds more cells than the ECO allows, and it
-is not signed off. The README gives both revisions' figures and what stays
-open. Software must write CTRL by read-modify-write, so that a driver
-written for rev A does not clear ``ACK_RULE`` in rev B.
+Rev A is the revision to instantiate, and rev B is not signed off. In the
+sign-off run of record given in the README, rev B meets setup at SS
+(+1.1 ps), hold at FF (+7.9 ps) and the slew limit. Its one open miss is the
+size of the ECO, 452 added cells against the 300 that the specification
+allows (460 in the project's own count, which adds the rev A cells resized
+by the threshold swap). The README gives both revisions' figures. Software
+must write CTRL by read-modify-write, so that a driver written for rev A
+does not clear ``ACK_RULE`` in rev B.
 
 
 10 Views

@@ -253,7 +253,7 @@ A taken message acts as follows:
 
 A message on the port in cycle R is checked in cycle R+1 against the state of
 that cycle and takes effect from cycle R+2. Credits returned in cycle R can be
-used by a decision in R+2, an acknowledgment in R+2 can release a completion,
+used by a decision in R+3, an acknowledgment in R+2 can release a completion,
 and a reply in R makes the link up from R+2.
 
 
@@ -293,7 +293,8 @@ R+1            Report taken, last decisions, ack set to S-1
 R+2            Link down and recovering, ``laneI_ready`` 0 from R+2, frames
                not yet started are dropped
 R+3            Errored range known to the completion unit, slots of dropped
-               data frames free, cache clear starts (one word a cycle)
+               data frames free, cache clear starts (one word a cycle),
+               CLEARING is 1 from here to R+258
 R+2 to R+22    Frames started before R+2 finish. Their headers are on the
                port by R+6, and the last eof is by R+22.
 R+258          Last word of the clear written
@@ -310,9 +311,9 @@ cycles: the cycle in which the completion of frame E-1 is on the ``cpl``
 port, and R'+3, where R' is the cycle of the INIT_REPLY. Frames before S
 complete as usual, and frames S to E-1 complete with ``cpl_error`` = 1 once
 their reference-count acknowledgments arrive. A second CRC_ERROR during
-recovery is ignored. After recovery ``next_seq`` continues from E, and every
-segment still waiting in the lanes is decided as a miss because the cache was
-cleared and all undecided hits were dropped.
+recovery is ignored. After recovery ``next_seq`` continues from E. Segments
+still waiting in the lanes miss the cache, which was cleared, and can still
+match a segment decided after the recovery.
 
 
 7 Reference-count port
@@ -336,13 +337,16 @@ request of a decision in cycle D is on the port from cycle D+2 at the
 earliest, and otherwise in the cycle after the previous handshake.
 
 ``rc_ack_valid`` acknowledges requests in order, at most one a cycle. An
-acknowledgment is ignored until the SYNC has been handshaken and one arrives,
-in a later cycle, with ``rc_ack_sync`` = 1. That one marks the block as
+acknowledgment is ignored until one with ``rc_ack_sync`` = 1 arrives in the
+cycle of the SYNC handshake or later. That one marks the block as
 synchronized and is not counted for any frame. A later acknowledgment with
-``rc_ack_sync`` = 1 is ignored. An acknowledgment in cycle X counts from cycle
-X+2. Acknowledgments are counted and not checked, so one that arrives before
-its request has been handshaken is credited to the oldest request without
-one.
+``rc_ack_sync`` = 1 is ignored. The metadata engine drops every request that
+it has not acknowledged when it accepts the SYNC, so a marked acknowledgment
+from the handshake cycle on belongs to this SYNC or an older one, and every
+later unmarked one belongs to a request issued after the SYNC. An
+acknowledgment in cycle X counts from cycle X+2. Acknowledgments are counted
+and not checked, so one that arrives before its request has been handshaken
+is credited to the oldest request without one.
 
 
 8 Completions
@@ -372,16 +376,19 @@ cycle in which the last condition holds, that is four cycles after the
 9.1 Transfers
 -------------
 
-The APB slave has no wait states. ``apb_pready`` is 1 in every cycle out of
-APB reset and 0 during it. A transfer has a setup phase (``apb_psel`` 1,
-``apb_penable`` 0) and then an access phase (``apb_penable`` 1). It completes
-at the end of the first access-phase cycle with ``apb_pready`` = 1. A write
-takes effect at that edge. ``apb_prdata`` and ``apb_pslverr`` are loaded at
-the end of every cycle in which ``apb_psel`` is 1 and the transfer does not
-complete, so both are valid in the completing cycle. An access started while
-the APB side is in reset waits with ``apb_pready`` = 0 and completes in
-APB cycle 1, where cycle 0 is the first cycle after the internal reset
-releases. A setup phase in cycle 0 also completes in cycle 1.
+The APB slave has no wait states. A transfer has a setup phase (``apb_psel``
+1, ``apb_penable`` 0) and then an access phase (``apb_penable`` 1). It
+completes at the end of the first access-phase cycle with ``apb_pready`` = 1.
+A write takes effect at that edge. ``apb_prdata`` and ``apb_pslverr`` are
+loaded at the end of every cycle in which ``apb_psel`` is 1 and the transfer
+does not complete, so both are valid in the completing cycle.
+
+``apb_pready`` is 1 in every cycle out of APB reset. It is 0 from the third
+rising edge of ``apb_clk`` after ``apb_rst_n`` falls (section 12.1) to the
+end of APB cycle 0, where cycle 0 is the first cycle after the internal reset
+releases. An access started while the APB side is in reset waits with
+``apb_pready`` = 0 and completes in APB cycle 1. A setup phase in cycle 0 also
+completes in cycle 1.
 
 Address bits 11 to 2 are decoded, and bits 1 and 0 are ignored. An unmapped
 address sets ``apb_pslverr`` in the completing cycle, reads as 0 and ignores
@@ -433,9 +440,16 @@ The loop turns every three to four ``apb_clk`` cycles. At each turn the APB
 side takes a snapshot of all five status values together and sends the
 current CTRL value. A CTRL write is used by decisions at most 60 ns after the
 edge that completed it, and a read returns values at most 60 ns old while the
-core is running. During a core reset the snapshot keeps the values taken
-before it. After an APB reset the snapshot reads 0 until the first turn, at
-most 60 ns later.
+core is running. The 60 ns are counted from the cycle in which a count or
+flag takes its new value, at most four cycles after its event. DATA_FRAMES
+and REF_FRAMES hold the new value from D+2 for a decision in D, CRC_ERRORS
+from R+3 for a report on ``link_rx`` in R, and DROPPED from A+4, where A is
+the cycle in which the first beat that cuts a segment is accepted.
+
+During a core reset, and after it until the APB side has taken the first
+snapshot loaded after the release, at most 60 ns later, a read returns the
+values from before the reset. After an APB reset the snapshot reads 0 until
+the first turn, at most 60 ns later.
 
 
 10 Scan
@@ -465,6 +479,7 @@ Isolated segment, 16th beat to header      L+13
 Header to data beat b, eof                 H+1+b, H+16
 Decision to ``rc_req_valid``               D+2 on an idle port
 Message on ``link_rx`` (R) to effect       R+2
+Credits returned (R) to use by a decision  R+3
 ``rc_ack_valid`` (X) to counted            X+2
 Last release condition to ``cpl_valid``    2 cycles, 4 after its message
 Reference frame decision to ready          D+2
@@ -483,20 +498,24 @@ CRC_ERROR (R) to recovery INIT header      Q+6, R+265 when the clear is later
 
 Each reset input passes as data through a two-flop synchronizer clocked by
 its own domain, so assertion and release are both synchronous. The internal
-reset asserts on the second rising edge after the input falls and releases on
-the second rising edge after it rises. The minimum low time is four cycles of
-the domain's clock: 4 ns for ``rst_n`` and 40 ns for ``apb_rst_n``. The clock
-must run during the reset. Either reset may be asserted and released at any
-time relative to the other clock.
+reset asserts on the second rising edge after the input falls, and the flops
+take their reset values on the third, so the outputs keep running values up
+to that edge. The internal reset releases on the second rising edge after the
+input rises. The minimum low time is four cycles of the domain's clock: 4 ns
+for ``rst_n`` and 40 ns for ``apb_rst_n``. The clock must run during the
+reset. Either reset may be asserted and released at any time relative to the
+other clock.
 
 12.2 Core reset alone
 ---------------------
 
-While the internal core reset is asserted, ``laneI_ready``,
-``link_tx_valid``, ``rc_req_valid`` and ``cpl_valid`` are 0 and every core
-input is ignored. Beats accepted in the two cycles before it asserts are
-lost. A frame on ``link_tx`` and a request on ``rc_req`` are cut off without
-a handshake.
+From the third rising edge of ``clk`` after ``rst_n`` falls until the
+release, ``laneI_ready``, ``link_tx_valid``, ``rc_req_valid`` and
+``cpl_valid`` are 0 and every core input is ignored. A beat, a request
+handshake, a frame beat or a completion can still pass in the cycle before
+that edge, and the block then forgets it, as it loses beats accepted in the
+two cycles before. A frame on ``link_tx`` and a request on ``rc_req`` are
+cut off without a handshake.
 
 In cycle 0, the first cycle after the release, every core output is at its
 reset value. Then:
@@ -512,15 +531,20 @@ reset value. Then:
 Each lane then drops beats until its next first beat. The values after a core
 reset are ``next_seq`` 0, ack 0xFFFF, credit count 0, epoch 0, all counters
 0, an empty cache and window, and the release pointer at 0. The APB registers
-keep their values, and CTRL reaches the core through the loop before the
-clear ends.
+keep their values. The core uses the CTRL reset value (``DEDUP_EN`` = 1, and
+``ACK_RULE`` = 1 in rev B) until CTRL reaches it through the loop, at most
+60 ns after the release. No decision can come that early, because the clear
+and the link initialization take longer.
 
 12.3 APB reset alone
 --------------------
 
-While the internal APB reset is asserted, ``apb_pready`` is 0. The registers
-return to their reset values, which reach the core through the loop and take
-effect at the next decision. The core keeps running.
+The registers return to their reset values, and ``apb_pready`` is 0 as given
+in section 9.1. A transfer can still complete in the cycle before
+``apb_pready`` falls, and a write there is lost. An APB reset cancels a CTRL
+write that has not yet reached the core. The core then keeps its old value
+until the reset value arrives through the loop, at most 60 ns after the reset
+ends, and uses it from the next decision. The core keeps running.
 
 12.4 Both resets
 ----------------
@@ -586,15 +610,18 @@ the first INIT                          lets every reply to an INIT from before 
                                         in that time.
 SYNC acknowledgment outside the sync    Ignored, and not counted for a frame.
 wait
-Acknowledgment in or before the cycle   Ignored, with or without the sync mark.
-of the SYNC handshake
-Acknowledgment without the sync mark    Ignored.
+Acknowledgment before the cycle of the  Ignored, with or without the sync mark.
+SYNC handshake
+Acknowledgment with the sync mark in    Marks the block as synchronized, as one in a later cycle
+the cycle of the SYNC handshake         does.
+Acknowledgment without the sync mark    Ignored, in the cycle of the SYNC handshake too.
 during the sync wait
 ``rc_ack_valid`` in the cycle of its    Counted for that request.
 request's handshake
 APB access during a crossing turn       No wait state and no error. A write reaches the core at
                                         the next turn, and a read returns the last snapshot.
-APB access during a core reset          Completes normally, and reads show the last snapshot.
+APB access during a core reset          Completes normally, and reads show the values from before
+                                        the reset.
 First beat in mid-segment               The partial segment is discarded and counted in DROPPED,
                                         and the first beat starts a new segment.
 Beat without ``first`` while idle       Accepted and dropped, counted nowhere.
@@ -650,7 +677,7 @@ Match                                             ACK_RULE = 0     ACK_RULE = 1
 ================================================  ===============  ===============
 Cache entry, acknowledged                         Reference        Reference
 Cache entry, unacknowledged                       Reference        Data frame
-Cache entry at least about 65,000 frames old,    Reference        Data frame
+Cache entry at least about 65,000 frames old,     Reference        Data frame
 whose number lies in the 512 numbers above ack
 Window entry                                      Reference        Data frame
 Older decision of the same cycle                  Reference        Data frame
@@ -673,7 +700,8 @@ bank tell them apart (the insert may also move the bank's pointer).
 The lookup reads the old entry only if it registers its bank address before
 the insert registers its write address. A lookup registers its address in
 cycle F+1 or later. An insert registers its write address 3 cycles after the
-later of its decision and the write of the insert ahead of it in the same
-bank, and one cycle later for each lookup that registers an address in that
-bank first. With at most three inserts ahead and nine lookups behind the miss,
-the write address is registered by cycle D+21.
+later of its decision and the cycle in which the insert ahead of it in the
+same bank registered its write address, and one cycle later for each lookup
+that registers an address in that bank first. With at most three inserts
+ahead and nine lookups behind the miss, the write address is registered by
+cycle D+21.

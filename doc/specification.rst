@@ -239,6 +239,9 @@ The older result decides only when all of the following hold:
 - the frame queue (depth 8) and the reference-count queue (depth 16) each
   have two free entries.
 
+A frame holds its frame-queue entry from its decision until the cycle before
+its header is on ``link_tx``. The request on ``rc_req`` is not one of the 16.
+
 The younger decides only if the older does and the credits and outstanding
 count suffice for both. Results that cannot decide wait in order. No decision
 is made while the link is not up, while the cache is cleared or during
@@ -281,8 +284,9 @@ D+4    Write at the macro
 
 An entry retires at the end of the first cycle in which its word has been
 written and every lookup that read the same bank before the write has
-decided, a lookup held by a stall included. Its space counts as free for
-admission from the next cycle. Until it retires, a lookup that read the old
+decided, a lookup held by a stall included. A lookup counts as decided from
+the cycle after its decision. The entry's space counts as free for admission
+from the cycle after it retires. Until it retires, a lookup that read the old
 word still finds the entry in the window, so the outcome of a decision does
 not depend on how a lookup and an insert of one bank interleave.
 
@@ -295,7 +299,8 @@ After a core reset the sweep writes in cycles 1 to 256, where cycle 0 is the
 first cycle out of reset. In recovery it starts in the second cycle after the
 error report is taken, so that lookups already at their macros finish first.
 Lookups and inserts wait, the window is emptied, and every lookup that has
-not decided drops its registered hit and decides as a miss.
+not decided drops its registered hit. A read that the clear dropped counts as
+four invalid ways. The bank pointers keep their values through a recovery.
 
 
 4 Link and completions
@@ -350,17 +355,20 @@ stopped. Recovery runs in five steps:
    decisions and the lanes resume.
 
 A second CRC error report during recovery is ignored. Segments waiting in the
-lanes decide as misses after recovery, and ``next_seq`` continues from E.
+lanes miss the cache, which was cleared, and can still match a segment
+decided after the recovery. ``next_seq`` continues from E.
 
 4.4 Reference counts
 --------------------
 
 Each frame issues one reference-count request, in sequence order, from a
 queue of depth 16 in ``rc_port``. After a core reset the first request is a
-SYNC. Every acknowledgment is ignored until the SYNC has been handshaken and
-an acknowledgment marked as the SYNC's (``rc_ack_sync``) has arrived after
-that. The metadata engine drops every request that it has not yet
-acknowledged when it accepts a SYNC. Together the two rules keep
+SYNC. Every acknowledgment is ignored until one marked as a SYNC's
+(``rc_ack_sync``) arrives in the cycle of the SYNC handshake or later. The
+metadata engine drops every request that it has not yet acknowledged when it
+accepts a SYNC. A marked acknowledgment from the handshake cycle on is
+therefore this SYNC's own or that of an older SYNC, and every later unmarked
+one belongs to a request issued after this SYNC. Together the two rules keep
 acknowledgments of requests issued before the reset from being credited to
 new frames, even after several resets in a row. The lanes stay not ready until
 the SYNC is acknowledged.
@@ -397,10 +405,20 @@ toggles ``ack``. Each data register is held stable while the other side
 samples it, and only ``req`` and ``ack`` pass through ``sync_cell``
 synchronizers. The loop turns every three to four ``apb_clk`` cycles. A CTRL
 write therefore reaches the core within 60 ns, and a status read returns
-values at most 60 ns old. A reset of either side restarts the loop. The core
-leaves reset with ``cfg_core`` at the CTRL reset value, and the first turn
-replaces it long before the first decision, which cannot come before the
-256-cycle clear has finished.
+values at most 60 ns old. A reset of either side restarts the loop.
+
+In a core reset the core side sets ``ack`` to the synchronized ``req`` in
+every cycle, without a turn. The APB side therefore goes on turning and takes
+the snapshot loaded before the reset, while the core neither captures
+``cfg_apb`` nor loads ``sts_core``. Out of reset the core turns only on the
+next toggle of ``req``, so it never loads ``sts_core`` while the APB side may
+be sampling it, nor captures ``cfg_apb`` while the APB side may be changing
+it. That toggle comes within one turn of the release, and the APB side takes
+the new snapshot one turn later, at most 60 ns after the release. Until its
+first turn the core holds ``cfg_core`` at the CTRL reset value, with
+``DEDUP_EN`` = 1 (and ``ACK_RULE`` = 1 in rev B). No decision uses it,
+because none can come before the link is up, and the first INIT is sent only
+in cycle 1029, after the 256-cycle clear.
 
 5.2 Reset synchronizers
 -----------------------
@@ -408,10 +426,11 @@ replaces it long before the first decision, which cannot come before the
 Each reset input passes as data through a two-flop ``sync_cell`` of plain
 flops in its own domain, whose output is an active-high synchronous reset.
 Assertion and release are therefore both synchronous, and no asynchronous edge
-reaches the data input of a synchronously reset flop. The reset takes effect
-two edges after the input falls and is released two edges after it rises.
-Only control flops take the reset. Datapath registers qualified by a reset
-valid bit, and the macros, have none.
+reaches the data input of a synchronously reset flop. The reset asserts two
+edges after the input falls, so the flops take their reset values at the
+third edge, and it is released two edges after the input rises. Only control
+flops take the reset. Datapath registers qualified by a reset valid bit, and
+the macros, have none.
 
 The minimum low time of either reset is four cycles of its own clock (4 ns
 for ``rst_n``, 40 ns for ``apb_rst_n``). Two cycles cover the synchronizer
@@ -426,8 +445,8 @@ A core reset alone clears the datapath, the window, the queues and the
 counters, and starts the cache clear, the link initialization and the
 reference-count SYNC. Each lane then drops beats until its next first beat.
 The APB registers keep their values and reach the core again through the
-crossing loop. Beats accepted in the two cycles before the internal reset
-asserts are lost with it.
+crossing loop. Beats accepted in the three cycles before the flops take their
+reset values are lost with it.
 
 An APB reset alone returns the registers to their reset values. These reach
 the core through the loop and take effect at the next decision. ``apb_pready``
