@@ -90,18 +90,16 @@
  
    input  logic [31:0] data_count,
    input  logic [31:0] ref_count,
-@@ -45,18 +47,20 @@
+@@ -45,17 +47,19 @@
  
    assign loop_turn = req_sync != loop_ack;
  
 -  // The APB side holds its configuration bit stable while req differs from
--  // ack, so it is captured here without a synchronizer. In a core reset ack
--  // follows req without a turn, so the core turns, captures the
+-  // ack, so it is captured here without a synchronizer. A core reset keeps
 +  // The APB side holds its configuration bits stable while req differs from
-+  // ack, so they are captured here without a synchronizer. In a core reset
-+  // ack follows req without a turn, so the core turns, captures the
-   // configuration and loads the snapshot only on a toggle of req made after
-   // the reset, and a snapshot that the APB side may be sampling is kept.
++  // ack, so they are captured here without a synchronizer. A core reset keeps
+   // ack following req, because clearing it would make a turn that the APB
+   // side has not asked for, and load the snapshot while it samples.
    always_ff @(posedge clk) begin
      if (rst) begin
        loop_ack     <= req_sync;

@@ -46,10 +46,9 @@ module cfg_sync (
   assign loop_turn = req_sync != loop_ack;
 
   // The APB side holds its configuration bit stable while req differs from
-  // ack, so it is captured here without a synchronizer. In a core reset ack
-  // follows req without a turn, so the core turns, captures the
-  // configuration and loads the snapshot only on a toggle of req made after
-  // the reset, and a snapshot that the APB side may be sampling is kept.
+  // ack, so it is captured here without a synchronizer. A core reset keeps
+  // ack following req, because clearing it would make a turn that the APB
+  // side has not asked for, and load the snapshot while it samples.
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_ack     <= req_sync;
@@ -114,11 +113,13 @@ module cfg_sync (
   // Status snapshot
   // ---------------------------------------------------------------------------
 
+  // Loads go on in a core reset, so reads show the reset values and a
+  // snapshot is loaded even when the APB side leaves reset first
   logic snapshot_clk;
 
   clock_gate u_snapshot_gate (
     .clk       (clk),
-    .enable    (loop_turn && !rst),
+    .enable    (loop_turn),
     .scan_en   (scan_en),
     .gated_clk (snapshot_clk)
   );

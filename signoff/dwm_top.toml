@@ -154,4 +154,4 @@ reason = "the request and acknowledge toggles of the configuration and status lo
 scheme = "qualified"
 from   = ["u_apb.loop_dedup_enable*", "u_cfg.status_flags*", "u_cfg.data_frames*",
           "u_cfg.ref_frames*", "u_cfg.crc_errors*", "u_cfg.dropped[*"]
-reason = "configuration and status words are held stable while the other side samples them after its synchronized toggle. The core neither turns nor loads the snapshot in its reset, and after it turns only on a new toggle of req"
+reason = "configuration and status words are held stable while the other side samples them after its synchronized toggle. In a core reset ack keeps following req, so the core loads the snapshot only on a toggle of req, in its reset as out of it"

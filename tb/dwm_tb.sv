@@ -2073,7 +2073,6 @@ module dwm_tb;
 
   task automatic test_resets();
     data_block twin;
-    int        frames_before;
     engine_latency      = 60;
     partner_ack_latency = 120;
 
@@ -2146,15 +2145,14 @@ module dwm_tb;
     wait_up(3000);
     drain(8000);
 
-    // Reads during a long core reset show the last snapshot
+    // Reads in a long core reset show its reset values within 60 ns
     settle();
-    frames_before = model.data_frames;
     fork
       core_reset_pulse(300);
       begin
-        cycles(20);
-        apb_expect(ADDR_STATUS,      32'h0000_0009,     "STATUS during core reset",      0);
-        apb_expect(ADDR_DATA_FRAMES, frames_before,     "DATA_FRAMES during core reset", 0);
+        cycles(100);
+        apb_expect(ADDR_STATUS,      32'h0000_0002, "STATUS in core reset",      0);
+        apb_expect(ADDR_DATA_FRAMES, 32'd0,         "DATA_FRAMES in core reset", 0);
       end
     join
     wait_up(3000);
