@@ -19,7 +19,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish final signoff signoff-reva congestion early check scan-shift image ci mutant-proofs clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish final signoff signoff-reva congestion early check scan-shift image ci mutant-proofs loop-cdc clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -153,10 +153,15 @@ check: $(BUILD)/place.odb
 mutant-proofs:
 	MUTANT_PROOF_WORK=$(BUILD)/mutant_proofs tests/mutant_proofs.sh
 
+# Crossing loop under short core resets, with the snapshot wires delayed
+loop-cdc:
+	LOOP_CDC_WORK=$(BUILD)/loop_cdc tests/loop_cdc.sh
+
 ci:
 	tests/crc_kat.sh
 	tests/four_state.sh
 	tests/mutant_proofs.sh
+	LOOP_CDC_WORK=$(BUILD)/loop_cdc tests/loop_cdc.sh
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench ECO_CHECKS=lock,design,bench
 	$(MAKE) place

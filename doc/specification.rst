@@ -407,18 +407,20 @@ synchronizers. The loop turns every three to four ``apb_clk`` cycles. A CTRL
 write therefore reaches the core within 60 ns, and a status read returns
 values at most 60 ns old. A reset of either side restarts the loop.
 
-In a core reset the core side sets ``ack`` to the synchronized ``req`` in
-every cycle, without a turn. The APB side therefore goes on turning and takes
-the snapshot loaded before the reset, while the core neither captures
-``cfg_apb`` nor loads ``sts_core``. Out of reset the core turns only on the
-next toggle of ``req``, so it never loads ``sts_core`` while the APB side may
-be sampling it, nor captures ``cfg_apb`` while the APB side may be changing
-it. That toggle comes within one turn of the release, and the APB side takes
-the new snapshot one turn later, at most 60 ns after the release. Until its
-first turn the core holds ``cfg_core`` at the CTRL reset value, with
-``DEDUP_EN`` = 1 (and ``ACK_RULE`` = 1 in rev B). No decision uses it,
-because none can come before the link is up, and the first INIT is sent only
-in cycle 1029, after the 256-cycle clear.
+A core reset does not clear ``ack``. Clearing it would make a turn that the
+APB side has not asked for, and the core would load ``sts_core`` while the
+APB side may be sampling it. In a core reset ``ack`` follows the
+synchronized ``req``, and the core loads ``sts_core`` at each toggle as it
+does out of reset, so the loop keeps turning and a read returns the reset
+values (counters 0, STATUS 0x0000_0002 with CLEARING set) within 60 ns.
+The core does not capture ``cfg_apb`` in its reset. It holds ``cfg_core`` at
+the CTRL reset value, with ``DEDUP_EN`` = 1 (and ``ACK_RULE`` = 1 in rev B),
+until its first turn after the release, at most 60 ns later. No decision
+uses that value, because none can come before the link is up, and the first
+INIT is sent only in cycle 1029, after the 256-cycle clear. At power-up the
+APB side may leave its reset first, and its first snapshot then holds the
+core's reset values.
+
 
 5.2 Reset synchronizers
 -----------------------
@@ -875,7 +877,9 @@ Run                  Covers
                      mid-traffic, mid-segment and in each cycle of a crossing,
                      from a random start state, an access in the first cycle
                      after each reset, stale acknowledgments after a core
-                     reset
+                     reset, reads late in a long core reset, a SYNC
+                     acknowledged in its handshake cycle from power-up (seed
+                     2) and after core resets with an older SYNC still owed
 ``test=link``        Initialization, lost INIT and lost reply, retry with a new
                      epoch, old-epoch and surplus replies, acknowledgments
                      outside the outstanding range, unknown message types
@@ -899,7 +903,11 @@ Run                  Covers
 Coverage reaches 90% of lines and branches from RTL freeze, and mutants run in
 CI from the first landing whose testbench passes. A scan shift simulation
 passes a pattern through every chain, and a short four-state simulation shows
-no unknown control output after reset.
+no unknown control output after reset. A bench of the crossing loop alone
+gives each snapshot wire its own delay of up to 0.9 ns, applies 2,000 core
+resets of 4 to 300 ns at every phase of ``apb_clk`` and a power-up with the
+APB reset released first, and checks every read against the values that the
+core held in the 60 ns before it.
 
 The frame, credit, acknowledgment and release protocol is model-checked in
 Murphi with ``model/link_messages.m``, and the decide pipeline with its

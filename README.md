@@ -67,7 +67,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): the CRC and four-state tests, the SAT proof of rev B's surviving mutant 10 with its self-test, signoff lock, design, bench, coverage and mutants, lock, design and bench of rev B, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command (run by `.ci/run`): the CRC and four-state tests, the SAT proof of rev B's surviving mutant 10 with its self-test, the crossing-loop bench, signoff lock, design, bench, coverage and mutants, lock, design and bench of rev B, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow |
 | `make cts`, `make groute`, `make route` | clock tree with scan restitch, global routing, repair on global-route parasitics |
 | `make balance` | clock balance on global-route parasitics |
@@ -85,6 +85,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make model` | the Murphi models of the link messages and the decide pipeline |
 | `tests/crc_kat.sh` | CRC known answers and the lane's hash against a bytewise reference |
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
+| `make loop-cdc` | `tests/loop_cdc.sh`: the crossing loop alone with per-bit delays on the snapshot wires, under short and long core resets, APB resets and a power-up with the APB reset released first (Icarus) |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. In signoff-6, rev A's part of `make signoff` took 2 hours 48 minutes on 8 threads from a clean checkout, and rev B's part 97 minutes; signoff-7 took longer (see runs/signoff-7.rst). The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
 
