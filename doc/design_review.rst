@@ -156,7 +156,8 @@ and runs/ holds the records of the flow runs.
        copy the partner never stored.
      - High
      - Recovery drops the registered hit of every undecided lookup, which
-       then decides as a miss.
+       then misses the cleared cache and can still match a segment decided
+       after the recovery.
      - ``test=crcerror`` (report while a hit is held by a stall)
    * - R2-3
      - After a core reset, acknowledgments of reference-count requests issued

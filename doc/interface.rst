@@ -439,17 +439,16 @@ One handshake loop carries CTRL to the core and the counters and STATUS back.
 The loop turns every three to four ``apb_clk`` cycles. At each turn the APB
 side takes a snapshot of all five status values together and sends the
 current CTRL value. A CTRL write is used by decisions at most 60 ns after the
-edge that completed it, and a read returns values at most 60 ns old while the
-core is running. The 60 ns are counted from the cycle in which a count or
+edge that completed it, and a read returns values at most 60 ns old. The 60 ns are counted from the cycle in which a count or
 flag takes its new value, at most four cycles after its event. DATA_FRAMES
 and REF_FRAMES hold the new value from D+2 for a decision in D, CRC_ERRORS
 from R+3 for a report on ``link_rx`` in R, and DROPPED from A+4, where A is
 the cycle in which the first beat that cuts a segment is accepted.
 
-During a core reset, and after it until the APB side has taken the first
-snapshot loaded after the release, at most 60 ns later, a read returns the
-values from before the reset. After an APB reset the snapshot reads 0 until
-the first turn, at most 60 ns later.
+The loop keeps turning during a core reset, so a read returns the reset
+values (counters 0, STATUS 0x0000_0002) once the reset has lasted 60 ns.
+After an APB reset the snapshot reads 0 until the first turn, at most 60 ns
+later.
 
 
 10 Scan
@@ -620,8 +619,8 @@ during the sync wait
 request's handshake
 APB access during a crossing turn       No wait state and no error. A write reaches the core at
                                         the next turn, and a read returns the last snapshot.
-APB access during a core reset          Completes normally, and reads show the values from before
-                                        the reset.
+APB access during a core reset          Completes normally, and reads show values at most 60 ns
+                                        old, the reset values once the reset has lasted 60 ns.
 First beat in mid-segment               The partial segment is discarded and counted in DROPPED,
                                         and the first beat starts a new segment.
 Beat without ``first`` while idle       Accepted and dropped, counted nowhere.

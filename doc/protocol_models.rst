@@ -181,16 +181,16 @@ equal in kind and in the referenced version.
 4 Results
 =========
 
-``make model`` printed the following results, with 2 checker threads. The
-whole target took 4 minutes 44 seconds.
+``make model`` printed the following results at commit e32291c, with 2
+checker threads. The whole target took 4 minutes 29 seconds.
 
 =========================  ===========  ============  ========  ======
 Run                        States       Rules fired   Time      Result
 =========================  ===========  ============  ========  ======
-link_messages                  111,690       523,354  2 s       pass
-link_messages_wide           2,246,592    11,329,294  48 s      pass
-decide_pipeline                228,235     1,924,509  46 s      pass
-decide_pipeline_banks          180,617     1,484,403  36 s      pass
+link_messages                  126,438       631,008  1 s       pass
+link_messages_wide           2,336,112    12,129,206  42 s      pass
+decide_pipeline                228,235     1,924,509  41 s      pass
+decide_pipeline_banks          180,617     1,484,403  35 s      pass
 decide_pipeline_window3      1,854,181    15,277,728  133 s     pass
 =========================  ===========  ============  ========  ======
 
@@ -218,14 +218,19 @@ fails with "rc acknowledgment of another request counted" as follows.
    request of the new life. Its completion can be released before its own
    acknowledgment.
 
-The model passes with this rule. rc_port ignores every acknowledgment until
-its SYNC has been accepted (``rc_req_ready`` with the SYNC), and the metadata
-engine, when it accepts a SYNC, drops every request that it has not yet
-acknowledged. The first acknowledgment after the SYNC is accepted is then the
-SYNC's own. ``rc_ack_sync`` is still needed, because a SYNC acknowledgment
-counted as a request fails the model (``link_seed1``). The rule is a
-requirement on the metadata engine, and it must be added to the
-specification of the reference-count port.
+The model passes with this rule. rc_port ignores every acknowledgment before
+the step in which the metadata engine accepts its SYNC (``rc_req_ready`` with
+the SYNC), and the engine, when it accepts a SYNC, drops every request that it
+has not yet acknowledged. In the accepting step the engine can also
+acknowledge the oldest request that it owes, which is a SYNC from before a
+core reset or, when none is owed, the new SYNC. From that step on the first
+acknowledgment with ``rc_ack_sync`` is taken as the SYNC acknowledgment, and a
+later one is ignored. ``rc_ack_sync`` is still needed, because a SYNC
+acknowledgment counted as a request fails the model (``link_seed1``). If the
+acknowledgment of the accepting step is ignored, the model deadlocks once the
+engine acknowledges a SYNC in that step (``link_seed6``). The rule is a
+requirement on the metadata engine, and it is part of the specification of
+the reference-count port.
 
 5.2 Reply from before a core reset brings the link up
 ------------------------------------------------------
@@ -304,6 +309,7 @@ link_seed2          outstanding frames counted from ``ack``              complet
 link_seed3          reply grant added to the credits                     credits exceed the grant
 link_seed4          no errored range, frames after S released by ack     good completion for a frame not stored
 link_seed5          errored range still used after recovery              acknowledgment within the outstanding range
+link_seed6          SYNC acknowledgment of the accepting step ignored    deadlock
 pipeline_seed1      entry retires as soon as it is written               hit differs from the sequential cache
 pipeline_seed2      no bypass of the older decision of the same cycle    hit differs from the sequential cache
 pipeline_seed3      pair held by a stall decides lane 0 first            decision out of order
@@ -378,6 +384,8 @@ link_seed2              rc acknowledgments held back until 512 frames are       
 link_seed3              INIT_REPLY grant while credits are left from before         test=link
 link_seed4              CRC error report for a frame with later frames sent         test=crcerror
 link_seed5              CRC error, then traffic past a wrap of ``seq``              test=crcerror, test=wrap
+link_seed6              SYNC acknowledged in its handshake cycle, at power-up and   test=resets
+                        with an older SYNC owed after a core reset
 pipeline_admission      full window behind a credit stall with same-bank misses     test=stalls
                         on both lanes (DR-1)
 pipeline_victim_hit     same-set miss by the pointer and a hit on its victim in     test=collisions
