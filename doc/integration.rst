@@ -6,8 +6,8 @@ Ponderosa-DWM (``dwm_top``) is the inline deduplicating write-mirror engine of
 one array controller. It sits between the write cache, the link to the
 partner controller (through the PCIe Gen5 x8 non-transparent bridge), the
 metadata engine and the host completion path. It is one hard block of
-292.46 x 147.42 um in ASAP7, with its wide buses on the south edge, which abuts the
-controller's data spine. The port behaviour is given in Ponderosa-DWM
+292.46 x 147.15 um in ASAP7, with its wide buses on the south edge, which
+abuts the controller's data spine. The port behaviour is given in Ponderosa-DWM
 interface, and the internal design in Ponderosa-DWM specification.
 
 
@@ -202,10 +202,11 @@ stage from rev A's routed database, and both are built by ``make signoff``.
 
 Rev A is the revision to instantiate, and rev B is not signed off. In the
 sign-off run of record given in the README, rev B meets setup at SS
-(+1.1 ps), hold at FF (+7.9 ps) and the slew limit. Its one open miss is the
-size of the ECO, 452 added cells against the 300 that the specification
-allows (460 in the project's own count, which adds the rev A cells resized
-by the threshold swap). The README gives both revisions' figures. Software
+(+11.5 ps), hold at FF (+11.4 ps) and the slew limit. Its one open miss is
+the size of the ECO, 461 added cells against the 300 that the specification
+allows (482 in the project's own count, which adds the rev A cells resized
+by the threshold swap). The die of both revisions is one row (0.27 um) lower
+than the outline fixed at RTL freeze, as the README gives. The README gives both revisions' figures. Software
 must write CTRL by read-modify-write, so that a driver written for rev A
 does not clear ``ACK_RULE`` in rev B.
 

@@ -57,3 +57,5 @@ signoff-6-revb,af3349b (same run; rev B part),ECO final (rev B),-127.9,-9.127,7.
 eco-6,3e74f62 stage on eco-5 trial f's scratch route (own extraction),ECO final (rev B),1.1,0,7.9,,0,,eco-6.rst
 signoff-7,3e74f62 (clean checkout; one make signoff of both revisions),final,1.1,0,7.9,,0,,signoff-7.rst
 signoff-7-revb,3e74f62 (same run; rev B part; routing check failed on the swap stage's database write),ECO final (rev B),1.1,0,7.9,,,,signoff-7.rst
+signoff-8,e32291c (clean checkout; make signoff-reva then make signoff-revb),final,24.9,0,12.3,,0,,signoff-8.rst
+signoff-8-revb,e32291c (same run; rev B part; sign-off run repeated at 47b3b56 with the frozen exceptions renamed),ECO final (rev B),11.5,0,11.4,,0,,signoff-8.rst
