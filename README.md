@@ -8,7 +8,7 @@ The picture is the routed layout of rev A from run signoff-8 (made by `make layo
 
 ## Revisions
 
-Both revisions are built by `make signoff`. Rev A is signed off by the sign-off command, and it is the revision to instantiate. Its RTL, frozen at commit 1a1666b, was changed at ba4f1d0 and e32291c to mend two defects at the ports: `rc_port` now counts a SYNC acknowledgment that arrives in the SYNC's own handshake cycle, and `cfg_sync` keeps the crossing loop's handshake across a core reset, so the status snapshot is never loaded while the APB side may be capturing it (runs/signoff-8.rst, section 1). Rev B, the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`, carries both mends. It is built, routed and checked, and every check of the sign-off command passes, but it is not signed off: the ECO adds 461 cells against the 300 allowed, which signoff/pending lists. `make signoff` therefore ends with a non-zero status.
+Both revisions are built by `make signoff`. Rev A is signed off by the sign-off command, and it is the revision to instantiate. Its RTL, frozen at commit 1a1666b, was changed at ba4f1d0 and e32291c to mend two defects at the ports: `rc_port` now counts a SYNC acknowledgment that arrives in the SYNC's own handshake cycle, and `cfg_sync` keeps the crossing loop's handshake across a core reset, so the status snapshot is never loaded while the APB side may be capturing it (runs/signoff-8.rst, section 1). Rev B, the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`, carries both mends. It is built, routed and checked, and every check of the sign-off command passes, but it is not signed off: the ECO adds 461 cells against the 300 allowed, which signoff/pending lists. `make signoff` therefore ends with a non-zero status, from rev B's ECO cell check and from the own outline check of both revisions.
 
 - signoff-8 (runs/signoff-8.rst): both revisions from synthesis, in a clean checkout of commit e32291c with build/ linked to an empty folder and 8 threads, as `make signoff-reva` and then `make signoff-revb`, with rev B's synthesis and patch started beside rev A's sign-off run (14:53 to 18:37). Rev A ended in SIGNOFF PASS with 28 checks, the lock compared, setup +24.9 ps at SS. Its own outline check fails: the floorplan derives the core from the synthesized area, and the new RTL's smaller netlist gave a core one row (0.27 um) lower than the outline fixed at RTL freeze. Rev B ended in SIGNOFF OPEN with 28 checks passed and the cell goal open, setup +11.5 ps at SS after the threshold swap. Its first sign-off run failed the frozen check, whose exceptions still named the rev A cells that the ECO removed from the old rev A database; 47b3b56 names the eleven that it removes from the new one, and the sign-off run of rev B was repeated on the same databases.
 - signoff-7 (runs/signoff-7.rst, commit 3e74f62) was the last run before the mends: rev A SIGNOFF PASS at +1.1 ps, rev B SIGNOFF FAIL through a fault of the threshold-swap stage, fixed at e0e626b.
