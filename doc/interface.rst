@@ -446,7 +446,9 @@ from R+3 for a report on ``link_rx`` in R, and DROPPED from A+4, where A is
 the cycle in which the first beat that cuts a segment is accepted.
 
 The loop keeps turning during a core reset, so a read returns the reset
-values (counters 0, STATUS 0x0000_0002) once the reset has lasted 60 ns.
+values (counters 0, STATUS 0x0000_0002) from 63 ns after ``rst_n`` falls,
+which is three cycles for the flops to take their reset values and 60 ns
+for the loop.
 After an APB reset the snapshot reads 0 until the first turn, at most 60 ns
 later.
 
@@ -620,7 +622,7 @@ request's handshake
 APB access during a crossing turn       No wait state and no error. A write reaches the core at
                                         the next turn, and a read returns the last snapshot.
 APB access during a core reset          Completes normally, and reads show values at most 60 ns
-                                        old, the reset values once the reset has lasted 60 ns.
+                                        old, the reset values from 63 ns after ``rst_n`` falls.
 First beat in mid-segment               The partial segment is discarded and counted in DROPPED,
                                         and the first beat starts a new segment.
 Beat without ``first`` while idle       Accepted and dropped, counted nowhere.

@@ -412,7 +412,8 @@ APB side has not asked for, and the core would load ``sts_core`` while the
 APB side may be sampling it. In a core reset ``ack`` follows the
 synchronized ``req``, and the core loads ``sts_core`` at each toggle as it
 does out of reset, so the loop keeps turning and a read returns the reset
-values (counters 0, STATUS 0x0000_0002 with CLEARING set) within 60 ns.
+values (counters 0, STATUS 0x0000_0002 with CLEARING set) from 63 ns after
+``rst_n`` falls.
 The core does not capture ``cfg_apb`` in its reset. It holds ``cfg_core`` at
 the CTRL reset value, with ``DEDUP_EN`` = 1 (and ``ACK_RULE`` = 1 in rev B),
 until its first turn after the release, at most 60 ns later. No decision
