@@ -205,10 +205,10 @@ sign-off run of record given in the README, rev B meets setup at SS
 (+11.5 ps), hold at FF (+11.4 ps) and the slew limit. Its one open miss is
 the size of the ECO, 461 added cells against the 300 that the specification
 allows (482 in the project's own count, which adds the rev A cells resized
-by the threshold swap). The die of both revisions is one row (0.27 um) lower
-than the outline fixed at RTL freeze, as the README gives. The README gives both revisions' figures. Software
-must write CTRL by read-modify-write, so that a driver written for rev A
-does not clear ``ACK_RULE`` in rev B.
+by the threshold swap). The die of both revisions is one row (0.27 um)
+lower than the outline fixed at RTL freeze. The README gives both revisions'
+figures. Software must write CTRL by read-modify-write, so that a driver
+written for rev A does not clear ``ACK_RULE`` in rev B.
 
 
 10 Views

@@ -513,7 +513,7 @@ fixed at RTL freeze. The die is 1.08 um larger than the core on every side.
 At commit 1a1666b the netlist holds 7,680 um2 of cells, which gives a core of
 290.30 x 145.26 um and a die of 292.46 x 147.42 um (run place-5). The RTL was
 frozen at that commit, so this outline (43,115 um2 of die) is the fixed
-target from then on. The cell
+target from then on, through the later mends of the port logic too. The cell
 area is larger than the first estimate because the cache pipeline and the
 queues came out at about four times their estimated size.
 
