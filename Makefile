@@ -10,10 +10,9 @@ SHELL       := bash
 FLOW_HOME   ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 BUILD       ?= build/flow
-UTILIZATION ?= 52
 override NUM_CORES := 8
 
-export FLOW_HOME DESIGN_JSON BUILD NUM_CORES UTILIZATION
+export FLOW_HOME DESIGN_JSON BUILD NUM_CORES
 
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
@@ -47,7 +46,7 @@ $(BUILD)/$(1).sum: $(4) FORCE
 endef
 
 $(eval $(call stage_sum,synth,$(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc,$(DONT_USE)))
-$(eval $(call stage_sum,floorplan,flow/setup.tcl flow/floorplan.tcl constraints/func.sdc,utilization $(UTILIZATION),$(BUILD)/synth.sum))
+$(eval $(call stage_sum,floorplan,flow/setup.tcl flow/floorplan.tcl constraints/func.sdc,,$(BUILD)/synth.sum))
 $(eval $(call stage_sum,pdn,flow/setup.tcl flow/pdn.tcl,,$(BUILD)/floorplan.sum))
 $(eval $(call stage_sum,place,flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/pdn.sum))
 $(eval $(call stage_sum,cts,flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl constraints/func.sdc,,$(BUILD)/place.sum))

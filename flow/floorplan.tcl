@@ -17,25 +17,12 @@ proc microns {value} {
 #  Outline
 # ----------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
-# 2:1 core at the starting utilization, height in whole rows and width
-# in whole 0.432 um steps (common multiple of the site and M5 pitch)
-set utilization [expr {$::env(UTILIZATION) / 100.0}]
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+# Outline fixed at RTL freeze, so that no change of netlist area moves
+# the die or the pins. Height in whole rows, width in whole 0.432 um
+# steps (common multiple of the site and M5 pitch).
 set row_height  0.27
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / 0.432) * 0.432}]
+set core_height [expr {538 * $row_height}]
+set core_width  [expr {672 * 0.432}]
 set margin      1.08
 
 set core_x0 $margin
@@ -45,8 +32,13 @@ set core_y1 [expr {$margin + $core_height}]
 set die_x1  [expr {$core_x1 + $margin}]
 set die_y1  [expr {$core_y1 + $margin}]
 
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.0f%%" \
-    $cell_area $macro_area $core_width $core_height [expr {$utilization * 100}]]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, cells and macros %.0f um2 (%.1f%%)" \
+    $core_width $core_height $die_x1 $die_y1 $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_x1 $die_y1] \

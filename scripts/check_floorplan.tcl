@@ -26,6 +26,8 @@ proc settle {} {
 
 set start_utilization 52.0
 set aspect_ratio      2.0
+set die_width         292.46
+set die_height        147.42
 set halo              2.0
 set channel_rows      14.0
 set pin_pitch         0.24
@@ -96,6 +98,13 @@ close $stream
 set utilization [expr {100.0 * $synthesized / $core_area}]
 verdict utilization [expr {abs($utilization - $start_utilization) <= 1.0}] \
     [format "synthesized cells and macros %.1f%% of the core (target %.0f%%)" $utilization $start_utilization]
+
+# Outline fixed at RTL freeze
+set die [$block getDieArea]
+set width  [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+verdict outline [expr {abs($width - $die_width) <= 0.01 && abs($height - $die_height) <= 0.01}] \
+    [format "die %.2f x %.2f um (frozen %.2f x %.2f)" $width $height $die_width $die_height]
 
 set ratio [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
 verdict aspect [expr {abs($ratio - $aspect_ratio) <= 0.1}] \
@@ -488,8 +497,7 @@ proc setting {file pattern} {
 
 set flow_halo [setting flow/floorplan.tcl {set halo\s+([\d.]+)}]
 set flow_chains [setting flow/scan.tcl {set scan_chains\s+(\d+)}]
-set flow_utilization [setting Makefile {UTILIZATION \?= (\d+)}]
-verdict flow_settings [expr {$flow_halo ne "" && $flow_halo >= $halo && $flow_chains == $scan_chains && $flow_utilization == $start_utilization}] \
-    "halo $flow_halo um, $flow_chains chains, starting utilization $flow_utilization%"
+verdict flow_settings [expr {$flow_halo ne "" && $flow_halo >= $halo && $flow_chains == $scan_chains}] \
+    "halo $flow_halo um, $flow_chains chains"
 
 settle
