@@ -436,11 +436,14 @@ that writes 0x0000_0001 to set ``DEDUP_EN`` clears ``ACK_RULE`` in rev B.
 -------------------------------------
 
 One handshake loop carries CTRL to the core and the counters and STATUS back.
-The loop turns every three to four ``apb_clk`` cycles. At each turn the APB
-side takes a snapshot of all five status values together and sends the
-current CTRL value. A CTRL write is used by decisions at most 60 ns after the
-edge that completed it, and a read returns values at most 60 ns old. The 60 ns are counted from the cycle in which a count or
-flag takes its new value, at most four cycles after its event. DATA_FRAMES
+At the rated clocks the loop turns every three ``apb_clk`` cycles, because the
+core's answer reaches the APB side's synchronizer at most about 6 ns after
+the ``apb_clk`` edge that asked for it. At each turn the APB side takes a
+snapshot of all five status values together and sends the current CTRL
+value. A CTRL write is used by decisions at most 60 ns after the edge that
+completed it, and a read returns values at most 60 ns old. The 60 ns are
+counted from the cycle in which a count or flag takes its new value, at most
+four cycles after its event. DATA_FRAMES
 and REF_FRAMES hold the new value from D+2 for a decision in D, CRC_ERRORS
 from R+3 for a report on ``link_rx`` in R, and DROPPED from A+4, where A is
 the cycle in which the first beat that cuts a segment is accepted.

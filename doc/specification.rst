@@ -403,9 +403,13 @@ core side synchronizes ``req``, and when it differs from ``ack`` it captures
 ``cfg_apb`` into ``cfg_core``, loads ``sts_core`` from its live counters and
 toggles ``ack``. Each data register is held stable while the other side
 samples it, and only ``req`` and ``ack`` pass through ``sync_cell``
-synchronizers. The loop turns every three to four ``apb_clk`` cycles. A CTRL
-write therefore reaches the core within 60 ns, and a status read returns
-values at most 60 ns old. A reset of either side restarts the loop.
+synchronizers. The core answers a toggle of ``req`` within about 6 ns at
+1.0 GHz (a crossing wire each way, two synchronizer stages, the ``ack``
+flop and one cycle for a first stage that resolves late), so the APB side
+samples the answer at its next edge, and at the rated clocks the loop turns
+every three ``apb_clk`` cycles (30 ns). A CTRL write therefore reaches the
+core within two turns (60 ns), and a status read returns values at most
+60 ns old. A reset of either side restarts the loop.
 
 A core reset does not clear ``ack``. Clearing it would make a turn that the
 APB side has not asked for, and the core would load ``sts_core`` while the

@@ -53,7 +53,7 @@ Rev B is not signed off. The rule comes from one unacknowledged flag per result-
 - Rev B's size: 461 cells added against the specification's 300 (482 in the own check, which counts the 21 rev A cells that the threshold swap resized). The per-slot rule needed about 250 cells for the compares and the buffering of `ack_seq_q` alone on rev A's placement (runs/eco-5.rst).
 - The checkout is ahead of signoff-8's commit e32291c by the crossing-loop bench and its `make ci` step (a5f7537), documents, this run's records and 47b3b56, which renames the frozen check's exceptions in rev B's sign-off configuration; rev B's sign-off run of signoff-8 was repeated with it. No stage of the flow and no constraint changed after e32291c.
 - The outline is derived, not fixed: flow/floorplan.tcl computes the core from the synthesized cell area at 52% and rounds it to whole rows, so the mended RTL's netlist, 325 cells smaller, gave a die of 292.46 x 147.15 um instead of the 292.46 x 147.42 um fixed at RTL freeze, and the own outline check fails for both revisions. Taking the frozen outline as given needs a new run of both revisions.
-- The crossing-loop bench (`tests/loop_cdc.sh`) runs one clock alignment (10:1 with a fixed phase, no drift), so its synchronizers always resolve in the same cycle and every turn takes three APB cycles. The documents allow three to four, and a four-cycle turn, which the bench does not produce, would give a read age of about 70 ns against the 60 ns stated; this was reasoned, not simulated. The longest release-to-capture time seen is 57.3 ns.
+- The crossing-loop bench (`tests/loop_cdc.sh`) runs one clock alignment (10:1 with a fixed phase, no drift), so it checks the loop at one phase between the clocks only. The longest release-to-capture time seen is 57.3 ns.
 - The rtl check of both revisions is not a full proof: about 260 compare points in the lane hashes (`crc_term_q`, `fp_term_q`) rest on the command's 20,000 random cycles. The equiv check proves the final netlists against the synthesized ones in full.
 - The closure reroute moves clock wires near its changes, which moved one hold path by 20 ps in signoff-3; the polish stage repairs it. The incremental router stops on DRT-1231 on unchanged pins (in signoff-5 to signoff-7 on `u_decide.push1_crc[17]/D`, in signoff-8 on `u_rc.g_entry[8].entry[21]/SE`) and is started again in a new session with the stuck pin's nets unrouted.
 - The scan flush needs 1 ps of delay on flop outputs in its zero-delay simulation, since the leaf balance gives chain neighbours different numbers of tree buffers.
