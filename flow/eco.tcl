@@ -325,11 +325,35 @@ foreach flop $new_flops {
 #  Placement of the new cells
 # ----------------------------------------------------------------------
 
-# Each new cell goes to the mean of its placed neighbours. A few passes
-# let cells behind other new cells follow them.
+# A cell that reads a stored number of a result slot is placed at its
+# register and stays there. At the mean of its neighbours it sat between
+# the slot and the acknowledgment register, about 70 um apart, so the
+# repair buffered each of the 64 stored bits as well as the 16
+# acknowledgment bits (runs/eco-7.rst).
 set new_insts [lmap cell $eco_new_cells {set Dnames([lindex $cell 0])}]
+set new_names {}
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+}
+set anchored {}
+foreach flop [concat {*}$rule(slots)] {
+    set register $Dnames($flop)
+    foreach iterm [[[$register findITerm QN] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $new_names [$inst getName]]} {
+            $inst setLocation {*}[location_of $register]
+            $inst setPlacementStatus PLACED
+            dict set anchored [$inst getName] 1
+        }
+    }
+}
+puts "eco: [dict size $anchored] cells placed at the slot registers"
+
+# Every other new cell goes to the mean of its placed neighbours. A few
+# passes let cells behind other new cells follow them.
 for {set pass 0} {$pass < 12} {incr pass} {
     foreach inst $new_insts {
+        if {[dict exists $anchored [$inst getName]]} continue
         set target [centroid $inst]
         if {$target ne ""} {
             $inst setLocation {*}$target
