@@ -511,15 +511,15 @@ Total                   18                       14,233
 
 The cell area counts the 5,900 flops as ``SDFHx1`` (2,151 um2), the XOR trees
 of the two hash units (2,746 um2) and about 1,800 um2 for the rest. The
-outline is recomputed from the cell area of the first synthesis, with the core
-height in whole rows (0.27 um) and the width in steps of 0.432 um, and it is
-fixed at RTL freeze. The die is 1.08 um larger than the core on every side.
-At commit 1a1666b the netlist holds 7,680 um2 of cells, which gives a core of
-290.30 x 145.26 um and a die of 292.46 x 147.42 um (run place-5). The RTL was
-frozen at that commit, so this outline (43,115 um2 of die) is the fixed
-target from then on, through the later mends of the port logic too. The cell
-area is larger than the first estimate because the cache pipeline and the
-queues came out at about four times their estimated size.
+outline was computed from the cell area of the synthesis at RTL freeze
+(commit 1a1666b, 7,680 um2 of cells, run place-5), with the core height in
+whole rows (0.27 um) and the width in steps of 0.432 um. The die is 1.08 um
+larger than the core on every side. The core is 538 rows by 672 steps
+(290.30 x 145.26 um) and the die 292.46 x 147.42 um (43,115 um2). The
+floorplan takes these dimensions as given, so they hold through the later
+mends of the port logic whatever their netlist's area. The cell area is
+larger than the first estimate because the cache pipeline and the queues
+came out at about four times their estimated size.
 
 7.2 Bands and columns
 ---------------------
