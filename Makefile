@@ -18,7 +18,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SIGNOFF     := signoff
 CONFIG      := signoff/dwm_top.toml
 
-.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish final signoff signoff-reva congestion early check scan-shift image ci mutant-proofs loop-cdc clean-flow FORCE
+.PHONY: all synth synth-hier floorplan pdn place cts groute balance route droute closure polish swap final signoff signoff-reva congestion early check scan-shift image ci mutant-proofs loop-cdc clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -57,7 +57,8 @@ $(eval $(call stage_sum,droute,flow/setup.tcl flow/droute.tcl,,$(BUILD)/route.su
 $(eval $(call stage_sum,extract,flow/setup.tcl flow/extract.tcl,,$(BUILD)/droute.sum))
 $(eval $(call stage_sum,closure,flow/setup.tcl flow/closure.tcl flow/closure_route.tcl flow/closure_route.sh flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/extract.sum))
 $(eval $(call stage_sum,polish,flow/setup.tcl flow/polish.tcl flow/extract.tcl flow/closure_route.tcl flow/closure_route.sh constraints/func.sdc,,$(BUILD)/closure.sum))
-$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/polish.sum))
+$(eval $(call stage_sum,swap,flow/setup.tcl flow/extract.tcl flow/swap.tcl flow/vt_swap.tcl constraints/func.sdc,,$(BUILD)/polish.sum))
+$(eval $(call stage_sum,final,flow/setup.tcl flow/final.tcl flow/clock_balance.tcl constraints/func.sdc,,$(BUILD)/swap.sum))
 
 synth: $(BUILD)/synth.v
 
@@ -86,6 +87,7 @@ route:     $(BUILD)/route.odb
 droute:    $(BUILD)/droute.odb
 closure:   $(BUILD)/closure.odb
 polish:    $(BUILD)/polish/closure.odb
+swap:      $(BUILD)/swap.odb
 final:     $(BUILD)/final.odb
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(BUILD)/synth.v
@@ -131,7 +133,17 @@ $(BUILD)/polish/closure.odb: $(BUILD)/polish.sum $(BUILD)/closure.odb
 	BUILD=$(BUILD)/polish $(OPENROAD) flow/polish.tcl 2>&1 | tee $(BUILD)/polish/logs/polish.log
 	BUILD=$(BUILD)/polish flow/closure_route.sh $(OPENROAD)
 
-$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/polish/closure.odb
+# The swap folder extracts the polished database in a session of its own,
+# and the swap reads that SPEF.
+$(BUILD)/swap.odb: $(BUILD)/swap.sum $(BUILD)/polish/closure.odb
+	rm -rf $(BUILD)/swap
+	mkdir -p $(BUILD)/swap/logs
+	ln -s ../polish/closure.odb $(BUILD)/swap/droute.odb
+	BUILD=$(BUILD)/swap $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/swap/logs/extract.log
+	$(OPENROAD) flow/swap.tcl 2>&1 | tee $(BUILD)/logs/swap.log
+	test -s $@
+
+$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/swap.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # ----------------------------------------------------------------------

@@ -69,23 +69,7 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source flow/eco_timing.tcl
 
-# A candidate is a new combinational cell with an R or L master whose SL
-# variant exists. Flops, clock gates, tie cells and fill keep their
-# masters.
-proc sl_master {inst} {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|DECAP|FILLER|TAP|TIE)} $master]} {
-        return ""
-    }
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
-        return ""
-    }
-    set target [$::db findMaster ${stem}SL]
-    if {$target eq "NULL"} {
-        return ""
-    }
-    return $target
-}
+source flow/vt_swap.tcl
 
 proc timing_line {label} {
     set line [format "%-10s setup SS WNS %7.1f ps TNS %9.1f ps, hold SS %6.1f ps, hold FF %6.1f ps, decide %s" \
@@ -109,21 +93,6 @@ set hold_floor [expr {min(0.0, [sta::worst_slack -corner slow -min], [sta::worst
 proc violating_paths {} {
     return [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $::margin]
-}
-
-# Output pins on a path with the delay of their stage, in path order.
-proc path_stages {path} {
-    set stages {}
-    set previous ""
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {[get_property $pin direction] eq "output" && $previous ne ""} {
-            lappend stages [list $pin [expr {$arrival - $previous}]]
-        }
-        set previous $arrival
-    }
-    return $stages
 }
 
 set swapped {}
@@ -157,15 +126,6 @@ timing_line "new cells"
 # slot logic, which rev A timed with an earlier input. A cell on a clock
 # net, a flop or a clock gate is never a candidate. Each such swap is a
 # resized rev A cell and counts against the ECO's cell limit.
-proc on_clock_net {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
 set swapped_reva {}
 for {set round 1} {$round <= 30} {incr round} {
     set paths [violating_paths]

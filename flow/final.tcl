@@ -3,7 +3,7 @@
 # ======================================================================
 
 set build $::env(BUILD)
-set input $build/polish/closure.odb
+set input $build/swap.odb
 set corners {slow fast}
 source flow/setup.tcl
 

@@ -88,7 +88,7 @@ $(ECO)/routed.spef: $(ECO)/routed.odb flow/eco_extract.tcl
 # so no cell or wire moves; flow/eco_vt.tcl). eco_cells.rpt, written with
 # placed.odb, names the new cells.
 ECO_VT_MARGIN ?= 10
-$(ECO)/final.odb: $(ECO)/routed.odb $(ECO)/routed.spef flow/eco_vt.tcl flow/eco_timing.tcl
+$(ECO)/final.odb: $(ECO)/routed.odb $(ECO)/routed.spef flow/eco_vt.tcl flow/vt_swap.tcl flow/eco_timing.tcl
 	rm -f $@
 	BUILD=$(BUILD) ECO_VT_MARGIN=$(ECO_VT_MARGIN) $(ECO_OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(ECO)/logs/eco_vt.log
 	test -s $@
