@@ -694,8 +694,13 @@ The F+3 read keeps 390 ps of slack before the macro clock offset and about
 150 ps there at the slow corner for the rev B change. Placement and every
 repair step therefore hold the decide registers to 850 ps, and repair may use
 SLVT cells within the 25% limit. The sign-off constraints time them at the
-full period, and the project's own check reads the slack there. The port budgets are
-given in Ponderosa-DWM integration notes, Port timing.
+full period, and the project's own check reads the slack there. After the
+last hold repair and its reroute, the database is extracted once more, and
+on each setup path within 5 ps of its limit at the slow corner the stage
+with the most delay takes the SLVT variant of its master. That variant has
+the same size, pins and obstructions, so no cell or wire moves. A swap that
+takes a hold path below 5 ps is taken back. The port budgets are given in
+Ponderosa-DWM integration notes, Port timing.
 
 9.2 Throughput and window depth
 -------------------------------
