@@ -175,29 +175,16 @@ timing_line "rev A cells"
 # The Liberty limit of 320 ps binds at SS. A pin within 5 ps of it gets
 # its net's driver swapped, when that driver is a candidate: the ECO's
 # reroute took net _23244_ of rev A over the limit once (signoff-6).
-set_max_transition 315 [current_design]
-set slew_report $reports/eco_vt_slew.rpt
-report_check_types -max_slew -violators > $slew_report
-set stream [open $slew_report]
-set slew_text [read $stream]
-close $stream
 set swapped_slew {}
-foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_text] {
-    set pin [get_pins $pin_name]
-    if {$pin eq ""} {
-        error "eco_vt: slew violator $pin_name not found"
+foreach inst_name [slew_drivers $reports/eco_vt_slew.rpt 315] {
+    set inst [$block findInst $inst_name]
+    if {[dict exists $swapped $inst_name] || [sl_master $inst] eq "" || [on_clock_net $inst]} continue
+    dict set swapped $inst_name [[$inst getMaster] getName]
+    if {![dict exists $new_cells $inst_name]} {
+        dict set swapped_reva $inst_name 1
     }
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst_name [get_full_name [get_cells -of_objects $driver]]
-        set inst [$block findInst $inst_name]
-        if {[dict exists $swapped $inst_name] || [sl_master $inst] eq "" || [on_clock_net $inst]} continue
-        dict set swapped $inst_name [[$inst getMaster] getName]
-        if {![dict exists $new_cells $inst_name]} {
-            dict set swapped_reva $inst_name 1
-        }
-        $inst swapMaster [sl_master $inst]
-        dict set swapped_slew $inst_name 1
-    }
+    $inst swapMaster [sl_master $inst]
+    dict set swapped_slew $inst_name 1
 }
 puts "eco_vt: [dict size $swapped_slew] drivers swapped for slew"
 if {[dict size $swapped_slew] > 0} {

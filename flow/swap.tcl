@@ -48,6 +48,25 @@ timing_line "polished"
 set margin 5.0
 set hold_floor [expr {min(5.0, [sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 
+# A swapped cell on a hold path below the floor goes back to its master
+# and is not picked again.
+proc restore_hold {} {
+    foreach corner {fast slow} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $::hold_floor] {
+            if {[get_property $path slack] >= $::hold_floor} continue
+            foreach point [get_property $path points] {
+                set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+                if {[dict exists $::swapped $name]} {
+                    [$::block findInst $name] swapMaster [$::db findMaster [dict get $::swapped $name]]
+                    dict unset ::swapped $name
+                    dict set ::kept_back $name 1
+                }
+            }
+        }
+    }
+}
+
 set swapped {}
 set kept_back {}
 for {set round 1} {$round <= 20} {incr round} {
@@ -78,25 +97,30 @@ for {set round 1} {$round <= 20} {incr round} {
         $inst swapMaster [sl_master $inst]
     }
 
-    # A swapped cell on a hold path below the floor goes back to its
-    # master and is not picked again.
-    foreach corner {fast slow} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max $hold_floor] {
-            if {[get_property $path slack] >= $hold_floor} continue
-            foreach point [get_property $path points] {
-                set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-                if {[dict exists $swapped $name]} {
-                    [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
-                    dict unset swapped $name
-                    dict set kept_back $name 1
-                }
-            }
-        }
-    }
+    restore_hold
     puts "swap: round $round, [llength $paths] endpoints below $margin ps, [dict size $picks] picked, [dict size $swapped] swapped, [dict size $kept_back] kept back for hold"
 }
 timing_line "swapped"
+
+# ----------------------------------------------------------------------
+#  Slew
+# ----------------------------------------------------------------------
+
+# The Liberty limit of 320 ps binds at SS. The polish stage's reroute can
+# leave a long net a few ps over it (net5745 at 328.7 ps in signoff-9), so
+# the driver of a pin within 5 ps of the limit takes its SL variant too.
+set slew_swapped 0
+foreach name [slew_drivers $reports/swap_slew.rpt 315] {
+    set inst [$block findInst $name]
+    if {[dict exists $swapped $name] || [dict exists $kept_back $name]} continue
+    if {[sl_master $inst] eq "" || [on_clock_net $inst]} continue
+    dict set swapped $name [[$inst getMaster] getName]
+    $inst swapMaster [sl_master $inst]
+    incr slew_swapped
+}
+restore_hold
+puts "swap: $slew_swapped drivers swapped for slew"
+timing_line "slew"
 
 # ----------------------------------------------------------------------
 #  Database and report

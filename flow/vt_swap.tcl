@@ -44,3 +44,23 @@ proc path_stages {path} {
     }
     return $stages
 }
+
+# Drivers of the nets with a pin over the slew limit at the slow corner
+proc slew_drivers {report limit} {
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators > $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set drivers {}
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set pin [get_pins $pin_name]
+        if {$pin eq ""} {
+            error "slew violator $pin_name not found"
+        }
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
