@@ -6,7 +6,7 @@ Ponderosa-DWM (``dwm_top``) is the inline deduplicating write-mirror engine of
 one array controller. It sits between the write cache, the link to the
 partner controller (through the PCIe Gen5 x8 non-transparent bridge), the
 metadata engine and the host completion path. It is one hard block of
-292.46 x 147.15 um in ASAP7, with its wide buses on the south edge, which
+292.46 x 147.42 um in ASAP7, with its wide buses on the south edge, which
 abuts the controller's data spine. The port behaviour is given in Ponderosa-DWM
 interface, and the internal design in Ponderosa-DWM specification.
 

@@ -32,8 +32,9 @@ start  = "$build/final.odb"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 except = ["u_apb.ack_rule$_SDFFE_PP1P_", "u_apb.loop_ack_rule$_SDFFE_PP1P_", "u_cfg.ack_rule$_SDFFE_PP1P_",
           "_52646_", "_52648_", "_52652_", "_52679_", "_52680_",
-          "place3929", "place4254", "place4578", "place4579", "place4580", "place4811"]
-reason = "rev B is a functional ECO on the routed rev A database: the clock tree, pins, macros and existing placement are frozen, and the new cells are placed in the decide and APB region. Excepted are the three new flops of CTRL.ACK_RULE and its crossing, which join existing clock leaves as sinks, and the eleven rev A cells that the patch leaves unread (gates of the old hit flags and the buffers in front of them), which the ECO removes. The names are those of the rev A database of e32291c"
+          "place4164", "place4189", "place4495", "place4903", "place4904", "place4905", "place5161",
+          "rebuffer13577", "wire13231"]
+reason = "rev B is a functional ECO on the routed rev A database: the clock tree, pins, macros and existing placement are frozen, and the new cells are placed in the decide and APB region. Excepted are the three new flops of CTRL.ACK_RULE and its crossing, which join existing clock leaves as sinks, and the fourteen rev A cells that the patch leaves unread (gates of the old hit flags and the buffers in front of them), which the ECO removes. The names are those of the rev A database of bb33f81"
 
 # at most 300 cells added or moved
 [[goal]]
