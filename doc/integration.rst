@@ -201,13 +201,12 @@ of the configuration loop. Rev B is built by the ECO
 stage from rev A's routed database, and both are built by ``make signoff``.
 
 Rev A is the revision to instantiate, and rev B is not signed off. In the
-sign-off run of record given in the README, rev B meets setup at SS
-(+11.5 ps), hold at FF (+11.4 ps) and the slew limit. Its one open miss is
-the size of the ECO, 461 added cells against the 300 that the specification
-allows (482 in the project's own count, which adds the rev A cells resized
-by the threshold swap). The die of both revisions is one row (0.27 um)
-lower than the outline fixed at RTL freeze. The README gives both revisions'
-figures. Software must write CTRL by read-modify-write, so that a driver
+sign-off run of record given in the README, rev B misses setup at SS by
+78.1 ps on its decide cycle and the size of the ECO, 400 added cells
+against the 300 that the specification allows (801 in the project's own
+count, which adds the 401 rev A cells resized by the threshold swap). Hold
+at FF and the slew limit are met. The README gives both revisions' figures.
+Software must write CTRL by read-modify-write, so that a driver
 written for rev A does not clear ``ACK_RULE`` in rev B.
 
 

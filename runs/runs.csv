@@ -60,3 +60,5 @@ signoff-7-revb,3e74f62 (same run; rev B part; routing check failed on the swap s
 signoff-8,e32291c (clean checkout; make signoff-reva then make signoff-revb),final,24.9,0,12.3,,0,,signoff-8.rst
 signoff-8-revb,e32291c (same run; rev B part; sign-off run repeated at 47b3b56 with the frozen exceptions renamed),ECO final (rev B),11.5,0,11.4,,0,,signoff-8.rst
 eco-7,this commit on the rev A final database of signoff-8 (scratch folder),ECO global route (rev B; not routed),-66.7,-0.425,20.2,,,,eco-7.rst
+signoff-9,69682b2 to polish then bb33f81 (clean checkout; make signoff-reva resumed at the swap stage),final,8.1,0,9.9,,0,,signoff-9.rst
+signoff-9-revb,bb33f81 (same run; rev B part; its sign-off run at 3e8a95c),ECO final (rev B),-78.1,-1.722,8.3,,0,,signoff-9.rst
