@@ -6,11 +6,11 @@
 # (routed.spef, written by flow/eco_extract.tcl in a session of its own),
 # and gives cells the super-low threshold variant of their master: first
 # every new cell of the ECO on setup paths with less than ECO_VT_MARGIN ps
-# of slack at SS; then, on such paths that pass through a new cell, the
-# slowest rev A stage per path and round; last, the driver of any pin
-# within 5 ps of the slew limit. The platform's R, L and SL variants of a
-# cell share one abstract: the same size, pins and obstructions, only the
-# implant layer differs. A swap therefore moves no cell and no wire, so
+# of slack at SS; then the driver of any pin within 5 ps of the slew
+# limit; last, the slowest rev A stage of the worst setup path through a
+# new cell, one at a time up to the count ECO_VT_COUNT. The platform's R,
+# L and SL variants of a cell share one abstract: the same size, pins and
+# obstructions, only the implant layer differs. A swap therefore moves no cell and no wire, so
 # the routed database stays routed and the extraction stays valid. Flops,
 # clock gates, tie cells and cells on clock nets keep their masters. A
 # swap on a hold path below 0 ps at either corner is taken back. Writes
@@ -119,55 +119,6 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 timing_line "new cells"
 
-# The second phase takes rev A's combinational cells on the paths that
-# are still below the margin and pass through a new cell: on each path
-# the one stage with the most delay, per round. Paths of rev A's own
-# logic are left as signed off. These are the rule's paths through rev A's result
-# slot logic, which rev A timed with an earlier input. A cell on a clock
-# net, a flop or a clock gate is never a candidate. Each such swap is a
-# resized rev A cell and counts against the ECO's cell limit.
-set swapped_reva {}
-for {set round 1} {$round <= 30} {incr round} {
-    set paths [violating_paths]
-    if {[llength $paths] == 0} break
-    set picks {}
-    foreach path $paths {
-        set best ""
-        set best_delay -1
-        set stages [path_stages $path]
-        set through_new 0
-        foreach stage $stages {
-            if {[dict exists $new_cells [get_full_name [get_cells -of_objects [lindex $stage 0]]]]} {
-                set through_new 1
-                break
-            }
-        }
-        if {!$through_new} continue
-        foreach stage $stages {
-            lassign $stage pin delay
-            set inst_name [get_full_name [get_cells -of_objects $pin]]
-            if {[dict exists $new_cells $inst_name]} continue
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL" || [sl_master $inst] eq "" || [on_clock_net $inst]} continue
-            if {$delay > $best_delay} {
-                set best $inst
-                set best_delay $delay
-            }
-        }
-        if {$best ne ""} {
-            dict set picks [$best getName] $best
-        }
-    }
-    if {[dict size $picks] == 0} break
-    dict for {name inst} $picks {
-        dict set swapped $name [[$inst getMaster] getName]
-        dict set swapped_reva $name 1
-        $inst swapMaster [sl_master $inst]
-    }
-    puts "eco_vt: rev A cells, round $round, [llength $paths] endpoints below $margin ps, [dict size $picks] cells swapped"
-}
-timing_line "rev A cells"
-
 # ----------------------------------------------------------------------
 #  Slew
 # ----------------------------------------------------------------------
@@ -175,6 +126,7 @@ timing_line "rev A cells"
 # The Liberty limit of 320 ps binds at SS. A pin within 5 ps of it gets
 # its net's driver swapped, when that driver is a candidate: the ECO's
 # reroute took net _23244_ of rev A over the limit once (signoff-6).
+set swapped_reva {}
 set swapped_slew {}
 foreach inst_name [slew_drivers $reports/eco_vt_slew.rpt 315] {
     set inst [$block findInst $inst_name]
@@ -190,6 +142,67 @@ puts "eco_vt: [dict size $swapped_slew] drivers swapped for slew"
 if {[dict size $swapped_slew] > 0} {
     timing_line "slew"
 }
+
+# ----------------------------------------------------------------------
+#  Rev A cells on the rule's paths
+# ----------------------------------------------------------------------
+
+# Rev A's combinational cells on the rule's paths, which rev A timed
+# with an earlier input: the worst path below the margin that passes
+# through a new cell gives up its slowest rev A stage, one swap at a
+# time, so that each swap is judged on the timing that the one before
+# left. Paths of rev A's own logic are left as signed off. A cell on a
+# clock net, a flop or a clock gate is never a candidate. Each swap is a
+# resized rev A cell of the ECO's own count, so the swaps stop where
+# added, moved and resized cells would pass ECO_VT_COUNT.
+proc reva_candidate {path} {
+    set stages [path_stages $path]
+    set through_new 0
+    foreach stage $stages {
+        if {[dict exists $::new_cells [get_full_name [get_cells -of_objects [lindex $stage 0]]]]} {
+            set through_new 1
+            break
+        }
+    }
+    if {!$through_new} {
+        return ""
+    }
+    set best ""
+    set best_delay -1
+    foreach stage $stages {
+        lassign $stage pin delay
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $::new_cells $inst_name]} continue
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL" || [sl_master $inst] eq "" || [on_clock_net $inst]} continue
+        if {$delay > $best_delay} {
+            set best $inst
+            set best_delay $delay
+        }
+    }
+    return $best
+}
+
+set count_limit [expr {[info exists ::env(ECO_VT_COUNT)] ? $::env(ECO_VT_COUNT) : 460}]
+set budget [expr {$count_limit - [dict size $new_cells] - [dict size $swapped_reva]}]
+puts "eco_vt: $budget rev A cells may be swapped within a count of $count_limit"
+while {$budget > 0} {
+    set pick ""
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        set pick [reva_candidate $path]
+        if {$pick ne ""} break
+    }
+    if {$pick eq ""} break
+    dict set swapped [$pick getName] [[$pick getMaster] getName]
+    dict set swapped_reva [$pick getName] 1
+    $pick swapMaster [sl_master $pick]
+    incr budget -1
+    if {[dict size $swapped_reva] % 10 == 0} {
+        puts "eco_vt: [dict size $swapped_reva] rev A cells swapped, setup SS WNS [format %.1f [sta::worst_slack -corner slow -max]] ps"
+    }
+}
+timing_line "rev A cells"
 
 # ----------------------------------------------------------------------
 #  Hold

@@ -23,10 +23,25 @@ eco-place: $(ECO)/placed.odb
 #  Synthesis of the patched RTL
 # ----------------------------------------------------------------------
 
+# The ECO's stages rerun when the content of their inputs changes, as
+# rev A's do (stage_sum in the Makefile). The patched copy is made afresh
+# by every make, so its files enter the sum by content.
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/spef_merge.py flow/eco_patch.tcl flow/eco_prove.tcl flow/eco_rule.tcl flow/eco_expand.tcl \
+               flow/eco_logic.tcl flow/eco_timing.tcl constraints/func.sdc
+ECO_ROUTE_ANYWAY ?= 1
+ECO_VT_MARGIN    ?= 10
+ECO_VT_COUNT     ?= 460
+
+$(eval $(call stage_sum,eco/synth,$(ECO)/rtl/*.sv flow/config.mk constraints/func.sdc,$(DONT_USE),$(ECO_JSON)))
+$(eval $(call stage_sum,eco/placed,$(ECO_SCRIPTS) $(ECO_BASE),$(ECO_ROUTE_ANYWAY),$(ECO)/synth.sum))
+$(eval $(call stage_sum,eco/routed,flow/setup.tcl flow/eco_route.tcl,,$(ECO)/placed.sum))
+$(eval $(call stage_sum,eco/extract,flow/setup.tcl flow/eco_extract.tcl,,$(ECO)/routed.sum))
+$(eval $(call stage_sum,eco/final,flow/setup.tcl flow/eco_vt.tcl flow/vt_swap.tcl flow/eco_timing.tcl constraints/func.sdc,$(ECO_VT_MARGIN) $(ECO_VT_COUNT),$(ECO)/extract.sum))
+
 # Same ORFS settings as rev A, in a work folder of its own
 eco-synth: $(ECO)/synth.v
 
-$(ECO)/synth.v: $(ECO_JSON) flow/config.mk constraints/func.sdc
+$(ECO)/synth.v: $(ECO)/synth.sum
 	@mkdir -p $(ECO)/logs
 	rm -f $(ECO_RESULTS)/1_*
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -39,16 +54,13 @@ $(ECO)/synth.v: $(ECO_JSON) flow/config.mk constraints/func.sdc
 #  Patch, placement and incremental route
 # ----------------------------------------------------------------------
 
-ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/spef_merge.py flow/eco_patch.tcl flow/eco_prove.tcl flow/eco_rule.tcl flow/eco_expand.tcl \
-               flow/eco_logic.tcl flow/eco_timing.tcl constraints/func.sdc
-
 # The rev A database is no prerequisite, to keep this target from
-# rebuilding the flow. A missing one stops it instead. The stage stops
-# before routing when the decide cycle misses after global route. Rev B's
-# miss is listed after three attempts, so the best attempt is routed for
-# hand-off, as ECO_ROUTE_ANYWAY=1 asks; set it empty to stop instead.
-ECO_ROUTE_ANYWAY ?= 1
-$(ECO)/placed.odb: $(ECO)/synth.v $(ECO_SCRIPTS)
+# rebuilding the flow, but its content is in the sum. A missing one stops
+# it. The stage stops before routing when the decide cycle misses after
+# global route. Rev B's miss is listed after three attempts, so the best
+# attempt is routed for hand-off, as ECO_ROUTE_ANYWAY=1 asks; set it
+# empty to stop instead.
+$(ECO)/placed.odb: $(ECO)/placed.sum $(ECO)/synth.v
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	@test -s $(ECO_BASE) || { echo "$(ECO_BASE) missing, run the flow first"; exit 1; }
 	rm -f $@
@@ -59,7 +71,7 @@ $(ECO)/placed.odb: $(ECO)/synth.v $(ECO_SCRIPTS)
 # Up to four sessions of the detailed route. One that stops on a pin
 # without access (DRT-1231, status 3) lists the pin's instance for the
 # next, and status 4 (too little free memory) ends the target.
-$(ECO)/routed.odb: $(ECO)/placed.odb flow/eco_route.tcl
+$(ECO)/routed.odb: $(ECO)/routed.sum $(ECO)/placed.odb
 	rm -f $@ $(ECO)/reports/eco_stuck.txt
 	@touch $(ECO)/reports/eco_stuck.txt
 	@for attempt in 1 2 3 4; do \
@@ -77,20 +89,20 @@ $(ECO)/routed.odb: $(ECO)/placed.odb flow/eco_route.tcl
 	done; exit 1
 
 # The extraction runs in a session that writes nothing but the SPEF.
-$(ECO)/routed.spef: $(ECO)/routed.odb flow/eco_extract.tcl
+$(ECO)/routed.spef: $(ECO)/extract.sum $(ECO)/routed.odb
 	rm -f $@
 	BUILD=$(BUILD) $(ECO_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO)/logs/eco_extract.log
 	test -s $@
 
-# Cells on setup paths below the margin at SS, new ones first, then rev A
-# stages of paths through new cells, and drivers near the slew limit take
-# the SL variant of their master on the routed database (same abstract,
-# so no cell or wire moves; flow/eco_vt.tcl). eco_cells.rpt, written with
-# placed.odb, names the new cells.
-ECO_VT_MARGIN ?= 10
-$(ECO)/final.odb: $(ECO)/routed.odb $(ECO)/routed.spef flow/eco_vt.tcl flow/vt_swap.tcl flow/eco_timing.tcl
+# Cells on setup paths below the margin at SS, new ones first, then
+# drivers near the slew limit, then rev A stages of paths through new
+# cells up to an own count of ECO_VT_COUNT, take the SL variant of their
+# master on the routed database (same abstract, so no cell or wire moves;
+# flow/eco_vt.tcl). eco_cells.rpt, written with placed.odb, names the new
+# cells.
+$(ECO)/final.odb: $(ECO)/final.sum $(ECO)/routed.odb $(ECO)/routed.spef
 	rm -f $@
-	BUILD=$(BUILD) ECO_VT_MARGIN=$(ECO_VT_MARGIN) $(ECO_OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(ECO)/logs/eco_vt.log
+	BUILD=$(BUILD) ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_VT_COUNT=$(ECO_VT_COUNT) $(ECO_OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(ECO)/logs/eco_vt.log
 	test -s $@
 
 $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
