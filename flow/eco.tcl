@@ -349,6 +349,45 @@ foreach flop [concat {*}$rule(slots)] {
 }
 puts "eco: [dict size $anchored] cells placed at the slot registers"
 
+# A new cell that drives only rev A cells is placed at the mean of those
+# loads. Most of them are the selects at the set point, whose flag input
+# is the rule's latest signal, while their rev A input is from before
+# the set point. At the mean of all its neighbours a select sat beside
+# rev A's flag region, up to 120 um from its loads, and the flag crossed
+# that distance after the select (runs/signoff-10.rst).
+set at_loads 0
+foreach inst $new_insts {
+    if {[dict exists $anchored [$inst getName]]} continue
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+        set cell [$iterm getInst]
+        if {$cell eq $inst} continue
+        if {[dict exists $new_names [$cell getName]] || [$cell getPlacementStatus] eq "NONE"} {
+            set count 0
+            break
+        }
+        lassign [location_of $cell] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    dict set anchored [$inst getName] 1
+    incr at_loads
+}
+puts "eco: $at_loads cells placed at their rev A loads"
+
 # Every other new cell goes to the mean of its placed neighbours. A few
 # passes let cells behind other new cells follow them.
 for {set pass 0} {$pass < 12} {incr pass} {
