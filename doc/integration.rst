@@ -202,9 +202,9 @@ stage from rev A's routed database, and both are built by ``make signoff``.
 
 Rev A is the revision to instantiate, and rev B is not signed off. In the
 sign-off run of record given in the README, rev B misses setup at SS by
-78.1 ps on its decide cycle and the size of the ECO, 400 added cells
-against the 300 that the specification allows (801 in the project's own
-count, which adds the 401 rev A cells resized by the threshold swap). Hold
+60.1 ps on its decide cycle and the size of the ECO, 409 added cells
+against the 300 that the specification allows (460 in the project's own
+count, which adds the 51 rev A cells resized by the threshold swap). Hold
 at FF and the slew limit are met. The README gives both revisions' figures.
 Software must write CTRL by read-modify-write, so that a driver
 written for rev A does not clear ``ACK_RULE`` in rev B.

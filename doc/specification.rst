@@ -835,7 +835,10 @@ of the flags that they depend on, and a two- or four-way select on the flags
 drives the loads past those nets. Buffers inside the set point are passed
 through in the copies, clock gates and clock buffers are not touched, and
 the set point follows from the flags' arrival in the timer's frame, with
-clock latency. After the incremental global route, the nets that reach new
+clock latency. A new cell that reads a slot's stored number is placed at
+that slot's register, a new cell that drives only rev A cells at the mean
+of its loads, and every other new cell at the mean of its placed
+neighbours. After the incremental global route, the nets that reach new
 cells are buffered and sized, and every rev A cell keeps its size and
 place. Each attempt is judged there, with estimated parasitics on every
 new or changed net and rev A's extraction on every other net, the clock
@@ -845,12 +848,13 @@ corner.
 After the detailed route, the routed database is extracted and cells on
 setup paths within 10 ps at the slow corner take the super-low threshold
 variant of their master, which has the same size, pins and obstructions,
-so that no cell or wire moves: first the ECO's new cells, then on paths
-through a new cell the slowest rev A stage per path, and last the driver
-of any pin within 5 ps of the slew limit. Flops, clock gates, tie cells
-and clock-net cells keep their masters, a swap on a hold path below 0 ps
-is taken back, and each swapped rev A cell counts against the ECO limit
-as a resized cell.
+so that no cell or wire moves: first the ECO's new cells, then the driver
+of any pin within 5 ps of the slew limit, and last the slowest rev A stage
+of the worst path through a new cell, one swap at a time. Each swapped
+rev A cell counts against the ECO limit as a resized cell, so the rev A
+swaps stop where added, moved and resized cells reach 460. Flops, clock
+gates, tie cells and clock-net cells keep their masters, and a swap on a
+hold path below 0 ps is taken back.
 
 
 11 Verification

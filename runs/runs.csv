@@ -62,3 +62,7 @@ signoff-8-revb,e32291c (same run; rev B part; sign-off run repeated at 47b3b56 w
 eco-7,this commit on the rev A final database of signoff-8 (scratch folder),ECO global route (rev B; not routed),-66.7,-0.425,20.2,,,,eco-7.rst
 signoff-9,69682b2 to polish then bb33f81 (clean checkout; make signoff-reva resumed at the swap stage),final,8.1,0,9.9,,0,,signoff-9.rst
 signoff-9-revb,bb33f81 (same run; rev B part; its sign-off run at 3e8a95c),ECO final (rev B),-78.1,-1.722,8.3,,0,,signoff-9.rst
+eco-8a,scratch copy of 5615325's flow/eco.tcl with the compares at ack_seq_q (signoff-9's rev A database; not committed),ECO global route (rev B; not routed),-155.8,-4.991,9.1,,,,signoff-10.rst
+eco-8b,as eco-8a with a set point of 1100 ps (not committed),ECO global route (rev B; not routed),-177.6,-8.325,9.1,,,,signoff-10.rst
+signoff-10-revb,7927317 (fresh clone over a copy of signoff-9's build; patch and route of signoff-9 taken over; swap and sign-off rerun),ECO final (rev B),-83.7,-6.336,8.3,,0,,signoff-10.rst
+signoff-11-revb,c2d3b5d (fresh clone over a copy of signoff-9's build; patch to sign-off rerun on signoff-9's rev A database),ECO final (rev B),-60.1,-3.066,6.7,,0,,signoff-10.rst

@@ -8,32 +8,32 @@ The picture is the routed layout of rev A from release run signoff-9 at commit b
 
 ## Revisions
 
-Both revisions are built by `make signoff`. Rev A is the revision to instantiate, and it is signed off: in release run signoff-9 (runs/signoff-9.rst) the sign-off command ended in SIGNOFF PASS, and the scan flush, the four-state test and all seven of the project's own target checks passed. Rev B is the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`. It is built, routed and checked in the same run, but it is not signed off, as given below and listed in signoff/pending. `make signoff` therefore ends with a non-zero status.
+Both revisions are built by `make signoff`. Rev A is the revision to instantiate, and it is signed off: in release run signoff-9 (runs/signoff-9.rst) the sign-off command ended in SIGNOFF PASS, and the scan flush, the four-state test and all seven of the project's own target checks passed. Rev B is the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`. It is built, routed and checked by the same make, on rev A's database of signoff-9, but it is not signed off, as given below and listed in signoff/pending. `make signoff` therefore ends with a non-zero status.
 
 Rev A's RTL was frozen at commit 1a1666b and changed at ba4f1d0 and e32291c to mend two defects at the ports: `rc_port` counts a SYNC acknowledgment that arrives in the SYNC's own handshake cycle, and `cfg_sync` keeps the crossing loop's handshake across a core reset. Rev B carries both mends. Every ECO and closure script in flow/ runs in `make signoff`. The present layout left none of them unused, and no metal ECO was made.
 
-signoff-9 ran in a fresh clone with build/ linked to an empty folder and 8 threads, beside the locked limits. Rev A's stages up to the polish stage ran at 69682b2, and the swap stage and every later stage at bb33f81, which adds that stage. Make reran only the stages whose inputs changed between the two. Rev B's route and swap ran at bb33f81 and its sign-off run at 3e8a95c, which differs from bb33f81 only in the names of the frozen check's exceptions, in signoff/pending and in documents.
+signoff-9 ran in a fresh clone with build/ linked to an empty folder and 8 threads, beside the locked limits. Rev A's stages up to the polish stage ran at 69682b2, and the swap stage and every later stage at bb33f81, which adds that stage. Make reran only the stages whose inputs changed between the two. Rev B's figures below are from signoff-11 (runs/signoff-10.rst): `make signoff-revb` at c2d3b5d in a fresh clone over a copy of signoff-9's build folder, which reran rev B's patch, route, threshold swap, views, sign-off run and own scripts on signoff-9's rev A database, unchanged by content.
 
 ## Targets and results
 
-The targets of the requirements are listed against the measured figures of both revisions below. Timing is the sign-off command's, on its own extraction of the routed database, with 5% OCV and propagated clocks. Both revisions' figures are from signoff-9.
+The targets of the requirements are listed against the measured figures of both revisions below. Timing is the sign-off command's, on its own extraction of the routed database, with 5% OCV and propagated clocks. Rev A's figures are from signoff-9 and rev B's from signoff-11.
 
-| target | required | rev A (signoff-9) | rev B (signoff-9) |
+| target | required | rev A (signoff-9) | rev B (signoff-11) |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | +8.1 ps WNS (func), TNS 0; +133.9 ps at TT, +203.1 ps at FF | **-78.1 ps WNS (func) at SS, 65 endpoints, TNS -1.72 ns** (listed in signoff/pending); +133.5 ps at TT, +202.9 ps at FF |
-| hold at FF | slack >= 0 | +9.9 ps WNS (func and shift) | +8.3 ps WNS (func and shift) |
-| scan shift mode | 100 MHz, setup and hold >= 0 | setup +424.7 ps at SS, hold +9.9 ps at FF | setup +426.2 ps at SS, hold +8.3 ps at FF |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | +8.1 ps WNS (func), TNS 0; +133.9 ps at TT, +203.1 ps at FF | **-60.1 ps WNS (func) at SS, 103 endpoints, TNS -3.07 ns** (listed in signoff/pending); +133.5 ps at TT, +202.9 ps at FF |
+| hold at FF | slack >= 0 | +9.9 ps WNS (func and shift) | +6.7 ps WNS (func and shift) |
+| scan shift mode | 100 MHz, setup and hold >= 0 | setup +424.7 ps at SS, hold +9.9 ps at FF | setup +423.0 ps at SS, hold +6.7 ps at FF |
 | uncertainty | 30 ps setup, 8 ps hold | in constraints/func.sdc and shift.sdc; sdc check passes | same constraints; sdc check passes |
 | APB clock | 100 MHz, asynchronous | 10 ns; crossings bounded by set_max_delay; crossings check passes | crossings check passes, with the new CTRL bit among the qualified crossings |
-| port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; port skew 38.1 ps at SS in func mode (limit 50 ps) | port skew 37.9 ps at SS in func mode |
+| port budgets | ingest 400, link out 450, link in 450, rc 550, completions 500, APB 4,000 ps | in the SDC through at_mean_arrival; port skew 38.1 ps at SS in func mode (limit 50 ps) | port skew 37.6 ps at SS in func mode |
 | clock pin slew | 60 ps at TT | 27.1 ps | 27.1 ps |
 | slew, capacitance, fanout | library limits | electrical check passes; worst slew 319.0 ps at SS (limit 320 ps) | electrical check passes; worst slew 319.0 ps at SS |
 | outline | about 2:1, 52% at start, fixed at RTL freeze | die 292.46 x 147.42 um (43,115 um2), core 290.30 x 145.26 um, as fixed at RTL freeze; own outline check passes | same outline (frozen check passes); own outline check passes |
-| size | about 48,000 placed cells, 18 macros | 66,416 cells in the sign-off count (54,516 synthesized), 18 macros | 66,802 cells, 18 macros |
-| ECO | at most 300 cells added or moved near the decide logic; clock tree, pins, macros and placement frozen | | **400 added (313 logic, 3 flops, 82 repair buffers, 2 hold buffers), 0 moved, 14 removed, 401 rev A cells resized by the threshold swap (own check: 801 counted); goal and own check fail** (listed in signoff/pending); frozen check passes with the new flops and removed cells excepted |
+| size | about 48,000 placed cells, 18 macros | 66,416 cells in the sign-off count (54,516 synthesized), 18 macros | 66,811 cells, 18 macros |
+| ECO | at most 300 cells added or moved near the decide logic; clock tree, pins, macros and placement frozen | | **409 added (313 logic, 3 flops, 91 repair buffers, 2 hold buffers), 0 moved, 14 removed, 51 rev A cells resized by the threshold swap (own check: 460 counted); goal and own check fail** (listed in signoff/pending); frozen check passes with the new flops and removed cells excepted |
 | south pin order | lane 0, lane 1, link out, link in, rc, completions | own check passes | own check passes |
 | routing layers | M1 to M7 | signals on M2 to M7, supplies up to M7; 0 router violations | 0 router markers; routing check passes |
-| SLVT share | at most 25% of cells | 1.26% (835 of 66,416 cells, own check) | 2.28% (1,522 of 66,802 cells) |
+| SLVT share | at most 25% of cells | 1.26% (835 of 66,416 cells, own check) | 1.74% (1,160 of 66,811 cells) |
 | static IR drop | at most 2% per rail | 1.50% at 153.0 mW (estimate: typical-only SRAM views) | 1.50% at 154.3 mW |
 | DRC and LVS | no error class beyond a stock block's | both pass | both pass |
 | equivalence | final netlist equal to the synthesized one, and to the RTL | equiv and rtl pass | equiv passes against the ECO's patched netlist; rtl passes against the patched RTL |
@@ -41,17 +41,17 @@ The targets of the requirements are listed against the measured figures of both 
 | sustained ingest at 60% hits | at least 99% (bench_ingest_pct) | 100% | 100% |
 | coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
-| decide-cycle slack (own) | at least 150 ps at SS | 174.3 ps | **-78.1 ps against 0 ps for rev B; own check fails** (listed in signoff/pending) |
-| clock latency spread (own bar) | at most 100 ps | 62.0 ps at SS, 50.9 ps at FF | 61.1 ps at SS, 50.6 ps at FF |
+| decide-cycle slack (own) | at least 150 ps at SS | 174.3 ps | **-58.4 ps against 0 ps for rev B; own check fails** (listed in signoff/pending) |
+| clock latency spread (own bar) | at most 100 ps | 62.0 ps at SS, 50.9 ps at FF | 60.2 ps at SS, 50.1 ps at FF |
 | verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed, lock compared); own checks 7 of 7 | SIGNOFF OPEN (27 passed; slack and goals open, both listed); own checks 6 of 7, ECO check fails; not signed off |
 
 Rev A is signed off by the sign-off command: the whole run ended in SIGNOFF PASS with the lock compared, and the scan flush (16 of 16), the four-state test (55 of 55) and the own target checks (7 of 7) passed. The floorplan takes the core and die fixed at RTL freeze as given, so the outline does not follow the synthesized area. After the polish stage, the swap stage gives the SL variant of their master to the slowest stage on each path within 5 ps of the setup limit and to the drivers of pins within 5 ps of the slew limit. In signoff-9 it swapped 6 cells and took setup at SS from -12.2 ps to +8.3 ps on the flow's own extraction (runs/signoff-9.rst, section 3).
 
-Rev B is not signed off. The rule comes from one unacknowledged flag per result-queue slot, formed from that slot's registers and selected by the read pointer, as the design review asked (doc/design_review.rst, RB-1 to RB-10), and rev A's decide logic is expanded on the flags up to a set point of rev A's required times. The ECO is proved equal to the patched netlist and passes equiv, rtl, frozen, hold, the bench, coverage and mutants. On signoff-9's rev A placement it misses setup: the ECO judged its decide cycle at -117.2 ps after global route, the route left -174.0 ps at SS, and the threshold swap after the route, which gave 401 rev A cells their SL variant, took it to -78.1 ps. It adds 400 cells against the 300 allowed, 801 in the own count with the resized cells. On signoff-8's rev A placement the same scripts met setup at +11.5 ps with 461 added cells (runs/signoff-8.rst). The own decide-cycle check holds rev B to the sign-off requirement of 0 ps, while rev A keeps its 150 ps bar.
+Rev B is not signed off. The rule comes from one unacknowledged flag per result-queue slot, formed from that slot's registers and selected by the read pointer, as the design review asked (doc/design_review.rst, RB-1 to RB-10), and rev A's decide logic is expanded on the flags up to a set point of rev A's required times. The ECO is proved equal to the patched netlist and passes equiv, rtl, frozen, hold, the bench, coverage and mutants. On signoff-9's rev A placement it misses setup, because rev A's decide logic spreads over 200 um there: `ack_seq_q` sits near the east edge, the result slots 90 to 170 um west of it, rev A's flag region beside `ack_seq_q` again, and the window pointers and insert state near x = 80 um, so the rule's paths cross the die about twice (runs/signoff-10.rst, section 1). With the selects at the set point placed at their rev A loads, the ECO judged its decide cycle at -107.4 ps after global route, the route left -164.1 ps at SS, and the threshold swap after the route took it to -60.1 ps with 51 rev A cells given their SL variant, where it stops so that the own count of added, moved and resized cells stays at 460. It adds 409 cells against the 300 allowed. On signoff-8's rev A placement the same approach met setup at +11.5 ps with 461 added cells (runs/signoff-8.rst). The own decide-cycle check holds rev B to the sign-off requirement of 0 ps, while rev A keeps its 150 ps bar.
 
 ## Known weaknesses
 
-- Rev B misses setup at SS by 78.1 ps and the ECO limit (400 cells added, 801 in the own count with the 401 rev A cells that the threshold swap resized) on signoff-9's rev A placement, where the ECO's decide cycle came out about 140 ps worse than on signoff-8's. The cause on this placement was not analysed. The per-slot rule needed about 250 cells for the compares and the buffering of `ack_seq_q` alone on the earlier placement (runs/eco-5.rst).
+- Rev B misses setup at SS by 60.1 ps and the ECO limit (409 cells added, 460 in the own count with the 51 rev A cells that the threshold swap resized) on signoff-9's rev A placement, where rev A's decide logic is spread over 200 um. The per-slot rule needed about 250 cells for the compares and the buffering of `ack_seq_q` alone on the earlier placement (runs/eco-5.rst). Placing the compares at `ack_seq_q` shortened the path by 26 ps after global route but added 138 buffers (runs/signoff-10.rst).
 - Rev A's setup and slew margins are small: +8.1 ps on the path from `rc_req_ready` to the rc unit's read gate, and 319.0 ps against the 320 ps slew limit on `net5745`, both after the swap stage. The closure stage's hold repair puts buffers on input paths with little setup slack, and the swap stage recovers what the reroute then takes (runs/signoff-9.rst, section 3).
 - The crossing-loop bench (`tests/loop_cdc.sh`) runs one clock alignment (10:1 with a fixed phase, no drift), so it checks the loop at one phase between the clocks only.
 - The rtl check of both revisions is not a full proof: about 267 compare points in the lane hashes (`crc_term_q`, `fp_term_q`) rest on the command's 20,000 random cycles. The equiv check proves the final netlists against the synthesized ones in full.
@@ -88,7 +88,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
 | `make loop-cdc` | `tests/loop_cdc.sh`: the crossing loop alone with per-bit delays on the snapshot wires, under short and long core resets, APB resets and a power-up with the APB reset released first (Icarus) |
 
-build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. In signoff-9, rev A's stages took about 3 hours 15 minutes on 8 threads, and rev B's route, swap and sign-off run about 1 hour 35 minutes after them, with rev B's synthesis and patch run beside rev A's sign-off run (runs/signoff-9.rst). The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
+build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. In signoff-9, rev A's stages took about 3 hours 15 minutes on 8 threads (runs/signoff-9.rst). In signoff-11, rev B's patch took 26 minutes, its route 47 minutes and its threshold swap, views, sign-off run and own scripts about 1 hour (runs/signoff-10.rst). The ECO's stages, like rev A's, rerun only when the content of their inputs changes. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
 
 ## Documents
 
