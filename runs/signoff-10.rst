@@ -212,3 +212,5 @@ doc/eco_region.png was made from signoff-11's final DEF by
   at global route only, in scratch folders, and were not routed.
 - Placing rev A's decide logic closer together would need rev A's
   placement to change, which the frozen database does not allow.
+- ``make ci`` passed in a clean clone of c1c7224 (29 minutes). The commit
+  after it adds only this line.
