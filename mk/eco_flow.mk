@@ -9,7 +9,7 @@ ECO          := $(BUILD)/eco
 ECO_JSON     ?= $(ECO)/design.json
 ECO_BASE     ?= $(BUILD)/final.odb
 ECO_LIMIT    ?= 300
-ECO_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+ECO_OPENROAD := openroad -no_init -no_splash -exit -threads 8
 ECO_RESULTS  := $(ECO)/orfs/results/asap7/dwm_top/base
 
 .PHONY: eco eco-synth eco-place eco-gds eco-report eco-scan-shift eco-check eco-check-selftest

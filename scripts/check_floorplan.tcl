@@ -217,6 +217,46 @@ verdict halos [expr {[llength $intruders] == 0 && $unplaced == 0}] \
     [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell within $halo um of a macro, $unplaced unplaced"}]
 
 # ----------------------------------------------------------------------
+#  Decide registers
+# ----------------------------------------------------------------------
+
+# The center column lies between the fourth and fifth cache macros from
+# the west, below the north core edge and down to the macros' halo.
+set cache_boxes {}
+dict for {name box} $boxes {
+    if {[[[$block findInst $name] getMaster] getName] eq "fakeram_256x128"} {
+        lappend cache_boxes $box
+    }
+}
+set cache_boxes [lsort -real -index 0 $cache_boxes]
+set bad {}
+set count 0
+if {[llength $cache_boxes] != 8} {
+    lappend bad "[llength $cache_boxes] cache macros"
+} else {
+    set column_x0 [expr {[lindex $cache_boxes 3 2] + $halo}]
+    set column_x1 [expr {[lindex $cache_boxes 4 0] - $halo}]
+    set column_y0 [expr {[lindex $cache_boxes 0 1] - $halo}]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(u_decide|u_cache\.u_result|u_cache\.u_insert)\.} $name]
+            || [string match u_decide.u_table.* $name]
+            || ![string match SDF* [[$inst getMaster] getName]]} continue
+        incr count
+        set box [$inst getBBox]
+        if {[um [$box xMin]] < $column_x0 - 1e-6 || [um [$box xMax]] > $column_x1 + 1e-6
+            || [um [$box yMin]] < $column_y0 - 1e-6 || [um [$box yMax]] > $core_y1 + 1e-6} {
+            lappend bad [format "%s at (%.1f, %.1f)" $name [um [$box xMin]] [um [$box yMin]]]
+        }
+    }
+    if {$count == 0} {
+        lappend bad "no decide register found"
+    }
+}
+verdict decide_column [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] of $count outside the center column, first [lindex $bad 0]" : [format "%d registers in x %.2f to %.2f um, y above %.2f um" $count $column_x0 $column_x1 $column_y0]}]
+
+# ----------------------------------------------------------------------
 #  Supplies
 # ----------------------------------------------------------------------
 
