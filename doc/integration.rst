@@ -201,7 +201,8 @@ of the configuration loop. Rev B is built by the ECO
 stage from rev A's routed database, and both are built by ``make signoff``.
 
 Rev A is the revision to instantiate, and rev B is not signed off. In the
-sign-off run of record given in the README, rev B misses setup at SS by
+last sign-off run of rev B given in the README, on the placement before
+the decide registers were held in the center column, rev B misses setup at SS by
 60.1 ps on its decide cycle and the size of the ECO, 409 added cells
 against the 300 that the specification allows (460 in the project's own
 count, which adds the 51 rev A cells resized by the threshold swap). Hold

@@ -527,17 +527,17 @@ came out at about four times their estimated size.
 The data flow sets the plan. Every wide bus leaves the south edge, so the
 segment buffers, hash units, port registers and link transmitter share the
 south band. The cache, whose interface to the rest of the block is narrow,
-takes the north band. The bands and columns at the starting outline are listed
+takes the north band. The bands and columns on the frozen outline are listed
 in the following table (x from the west die edge).
 
 ===============  ===============  ==============================================
 Column           x (um)           Contents
 ===============  ===============  ==============================================
-North, west      1 to 112         Cache banks 0 and 1 (macros 0 to 3)
-North, center    114 to 143       Decide, window, lookup arbiter, ``apb_regs``,
+North, west      1 to 108         Cache banks 0 and 1 (macros 0 to 3)
+North, center    110 to 154       Decide, window, lookup arbiter, ``apb_regs``,
                                   clock trunk and north-edge signals
-North, east      145 to 256       Cache banks 2 and 3 (macros 4 to 7)
-North, corner    256 to 285       Channel and both completion macros
+North, east      156 to 262       Cache banks 2 and 3 (macros 4 to 7)
+North, corner    264 to 291       Channel and both completion macros
 South, lane 0    1 to 79          Lane 0 buffer macros, ``fp_hash``, ingest
 South, lane 1    83 to 160        Lane 1 buffer macros, ``fp_hash``, ingest
 South, east      160 to 285       ``link_tx``, ``link_rx``, ``rc_port``,
@@ -550,6 +550,19 @@ The center column lies at the centroid of the four bank channels, so the
 lookup and decide paths are of equal length to every bank.
 The APB registers sit beside the decide stage there, which keeps the rev B
 change local. Port registers sit in a strip along the south edge.
+
+The placer holds the decide stage's registers in the center column, between
+the halos of cache macros 3 and 4 and from the macros' foot halo (y = 60.3
+um) to the north core edge. They are the flops of ``decide`` other than its
+segment table, and the result slots and insert state of the cache, 1,180
+flops in all. A quadratic placement of the whole netlist gives their
+arrangement, the middle 90% of their spread in each axis is scaled onto the
+column 2 um inside its edges, and they are held there while global placement
+places every other cell. Their logic then gathers around them. Without this
+hold a timing-driven placement left them spread over 200 um of the die,
+with the acknowledgment register on the east side and the window pointers
+west of bank 1, which lengthened rev B's rule paths. The floorplan check in
+CI fails when one of these flops lies outside the column.
 
 7.3 Macros
 ----------
@@ -842,8 +855,10 @@ neighbours. After the incremental global route, the nets that reach new
 cells are buffered and sized, and every rev A cell keeps its size and
 place. Each attempt is judged there, with estimated parasitics on every
 new or changed net and rev A's extraction on every other net, the clock
-nets among them, and is routed only with the decide cycle met at the slow
-corner.
+nets among them. The decide cycle's slack at the slow corner is reported
+there. The make routes the attempt whatever that figure, so that a miss is
+carried through to the sign-off run and its records (``ECO_ROUTE_ANYWAY``
+set empty stops it before the route instead).
 
 After the detailed route, the routed database is extracted and cells on
 setup paths within 10 ps at the slow corner take the super-low threshold

@@ -66,3 +66,7 @@ eco-8a,scratch copy of 5615325's flow/eco.tcl with the compares at ack_seq_q (si
 eco-8b,as eco-8a with a set point of 1100 ps (not committed),ECO global route (rev B; not routed),-177.6,-8.325,9.1,,,,signoff-10.rst
 signoff-10-revb,7927317 (fresh clone over a copy of signoff-9's build; patch and route of signoff-9 taken over; swap and sign-off rerun),ECO final (rev B),-83.7,-6.336,8.3,,0,,signoff-10.rst
 signoff-11-revb,c2d3b5d (fresh clone over a copy of signoff-9's build; patch to sign-off rerun on signoff-9's rev A database),ECO final (rev B),-60.1,-3.066,6.7,,0,,signoff-10.rst
+place-6a,uniform ranks over the column (not committed),place,-139.6,-6.403,11.3,,,,place-6.rst
+place-6b,free placement scaled onto the column (not committed),place,-62.5,-0.592,11.3,,,,place-6.rst
+place-6c,quadratic placement scaled onto the column with a 1 um margin (not committed),place,-63.6,-0.558,11.4,,,,place-6.rst
+place-6,3e71c3b (make ci at 12 threads),place,-58.6,-0.579,11.3,,,,place-6.rst

@@ -8,9 +8,11 @@ The picture is the routed layout of rev A from release run signoff-9 at commit b
 
 ## Revisions
 
-Both revisions are built by `make signoff`. Rev A is the revision to instantiate, and it is signed off: in release run signoff-9 (runs/signoff-9.rst) the sign-off command ended in SIGNOFF PASS, and the scan flush, the four-state test and all seven of the project's own target checks passed. Rev B is the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`. It is built, routed and checked by the same make, on rev A's database of signoff-9, but it is not signed off, as given below and listed in signoff/pending. `make signoff` therefore ends with a non-zero status.
+Both revisions are built by `make signoff`. Rev A is the revision to instantiate, and it was signed off at commit bb33f81: in release run signoff-9 (runs/signoff-9.rst) the sign-off command ended in SIGNOFF PASS, and the scan flush, the four-state test and all seven of the project's own target checks passed. Rev B is the ECO that adds the acknowledgment rule behind `CTRL.ACK_RULE`. It is built, routed and checked by the same make, on rev A's database of signoff-9, but it is not signed off, as given below and listed in signoff/pending. `make signoff` therefore ends with a non-zero status.
 
 Rev A's RTL was frozen at commit 1a1666b and changed at ba4f1d0 and e32291c to mend two defects at the ports: `rc_port` counts a SYNC acknowledgment that arrives in the SYNC's own handshake cycle, and `cfg_sync` keeps the crossing loop's handshake across a core reset. Rev B carries both mends. Every ECO and closure script in flow/ runs in `make signoff`. The present layout left none of them unused, and no metal ECO was made.
+
+Since commit 3e71c3b the placement holds the decide stage's registers in the center column, so that rev B's rule paths stay short (runs/place-6.rst). The rev A database that make builds now differs from signoff-9's, and no `make signoff` has run at this commit yet. The figures below are those of the last sign-off runs, on the earlier placement, and they are not those of the current commit.
 
 signoff-9 ran in a fresh clone with build/ linked to an empty folder and 8 threads, beside the locked limits. Rev A's stages up to the polish stage ran at 69682b2, and the swap stage and every later stage at bb33f81, which adds that stage. Make reran only the stages whose inputs changed between the two. Rev B's figures below are from signoff-11 (runs/signoff-10.rst): `make signoff-revb` at c2d3b5d in a fresh clone over a copy of signoff-9's build folder, which reran rev B's patch, route, threshold swap, views, sign-off run and own scripts on signoff-9's rev A database, unchanged by content.
 
@@ -51,6 +53,7 @@ Rev B is not signed off. The rule comes from one unacknowledged flag per result-
 
 ## Known weaknesses
 
+- No sign-off run has been made at the current commit, whose placement holds the decide registers in the center column (runs/place-6.rst). Rev A's routed timing and rev B's decide cycle on that placement are not known.
 - Rev B misses setup at SS by 60.1 ps and the ECO limit (409 cells added, 460 in the own count with the 51 rev A cells that the threshold swap resized) on signoff-9's rev A placement, where rev A's decide logic is spread over 200 um. The per-slot rule needed about 250 cells for the compares and the buffering of `ack_seq_q` alone on the earlier placement (runs/eco-5.rst). Placing the compares at `ack_seq_q` shortened the path by 26 ps after global route but added 138 buffers (runs/signoff-10.rst).
 - Rev A's setup and slew margins are small: +8.1 ps on the path from `rc_req_ready` to the rc unit's read gate, and 319.0 ps against the 320 ps slew limit on `net5745`, both after the swap stage. The closure stage's hold repair puts buffers on input paths with little setup slack, and the swap stage recovers what the reroute then takes (runs/signoff-9.rst, section 3).
 - The crossing-loop bench (`tests/loop_cdc.sh`) runs one clock alignment (10:1 with a fixed phase, no drift), so it checks the loop at one phase between the clocks only.
@@ -88,7 +91,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
 | `make loop-cdc` | `tests/loop_cdc.sh`: the crossing loop alone with per-bit delays on the snapshot wires, under short and long core resets, APB resets and a power-up with the APB reset released first (Icarus) |
 
-build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. In signoff-9, rev A's stages took about 3 hours 15 minutes on 8 threads (runs/signoff-9.rst). In signoff-11, rev B's patch took 26 minutes, its route 47 minutes and its threshold swap, views, sign-off run and own scripts about 1 hour (runs/signoff-10.rst). The ECO's stages, like rev A's, rerun only when the content of their inputs changes. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
+build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. In signoff-9, rev A's stages took about 3 hours 15 minutes on 8 threads (runs/signoff-9.rst). Make now pins 12 threads for rev A's stages and 8 for the ECO's, and no full run has been timed at those counts. In signoff-11, rev B's patch took 26 minutes, its route 47 minutes and its threshold swap, views, sign-off run and own scripts about 1 hour (runs/signoff-10.rst). The ECO's stages, like rev A's, rerun only when the content of their inputs changes. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
 
 ## Documents
 
