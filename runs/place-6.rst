@@ -94,3 +94,10 @@ No routed database and no sign-off run has been made with this placement
 yet. Rev A's timing after the route, and rev B's decide cycle on the new
 rev A database, are not known. signoff-9 and signoff-11 remain the last
 sign-off figures, both on the earlier placement.
+
+5 CI
+====
+
+``make ci`` passed in a clean clone of 3e71c3b (20 minutes at 12 threads),
+with the floorplan check above among its steps. The commits after it change
+only documents and records.
