@@ -102,9 +102,9 @@ for {set round 1} {$round <= 20} {incr round} {
     set picks {}
     foreach path $paths {
         foreach stage [path_stages $path] {
-            set inst_name [get_full_name [get_cells -of_objects [lindex $stage 0]]]
+            set inst [pin_inst [lindex $stage 0]]
+            set inst_name [$inst getName]
             if {![dict exists $new_cells $inst_name] || [dict exists $picks $inst_name]} continue
-            set inst [$block findInst $inst_name]
             if {[sl_master $inst] ne ""} {
                 dict set picks $inst_name $inst
             }
@@ -159,7 +159,7 @@ proc reva_candidate {path} {
     set stages [path_stages $path]
     set through_new 0
     foreach stage $stages {
-        if {[dict exists $::new_cells [get_full_name [get_cells -of_objects [lindex $stage 0]]]]} {
+        if {[dict exists $::new_cells [[pin_inst [lindex $stage 0]] getName]]} {
             set through_new 1
             break
         }
@@ -171,10 +171,9 @@ proc reva_candidate {path} {
     set best_delay -1
     foreach stage $stages {
         lassign $stage pin delay
-        set inst_name [get_full_name [get_cells -of_objects $pin]]
-        if {[dict exists $::new_cells $inst_name]} continue
-        set inst [$::block findInst $inst_name]
-        if {$inst eq "NULL" || [sl_master $inst] eq "" || [on_clock_net $inst]} continue
+        set inst [pin_inst $pin]
+        if {[dict exists $::new_cells [$inst getName]]} continue
+        if {[sl_master $inst] eq "" || [on_clock_net $inst]} continue
         if {$delay > $best_delay} {
             set best $inst
             set best_delay $delay
@@ -216,9 +215,11 @@ foreach corner {fast slow} {
                       -endpoint_path_count 1 -slack_max $hold_floor] {
         if {[get_property $path slack] >= $hold_floor} continue
         foreach point [get_property $path points] {
-            set inst_name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+            set inst [pin_inst [get_property $point pin]]
+            if {$inst eq ""} continue
+            set inst_name [$inst getName]
             if {[dict exists $swapped $inst_name] && ![dict exists $restored $inst_name]} {
-                [$block findInst $inst_name] swapMaster [$db findMaster [dict get $swapped $inst_name]]
+                $inst swapMaster [$db findMaster [dict get $swapped $inst_name]]
                 dict set restored $inst_name 1
             }
         }

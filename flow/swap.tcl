@@ -56,9 +56,11 @@ proc restore_hold {} {
                           -endpoint_path_count 1 -slack_max $::hold_floor] {
             if {[get_property $path slack] >= $::hold_floor} continue
             foreach point [get_property $path points] {
-                set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+                set inst [pin_inst [get_property $point pin]]
+                if {$inst eq ""} continue
+                set name [$inst getName]
                 if {[dict exists $::swapped $name]} {
-                    [$::block findInst $name] swapMaster [$::db findMaster [dict get $::swapped $name]]
+                    $inst swapMaster [$::db findMaster [dict get $::swapped $name]]
                     dict unset ::swapped $name
                     dict set ::kept_back $name 1
                 }
@@ -79,8 +81,8 @@ for {set round 1} {$round <= 20} {incr round} {
         set best_delay -1
         foreach stage [path_stages $path] {
             lassign $stage pin delay
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || [dict exists $kept_back [$inst getName]]} continue
+            set inst [pin_inst $pin]
+            if {$inst eq "" || [dict exists $kept_back [$inst getName]]} continue
             if {[sl_master $inst] eq "" || [on_clock_net $inst]} continue
             if {$delay > $best_delay} {
                 set best $inst
