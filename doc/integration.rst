@@ -200,13 +200,13 @@ into the core together with DEDUP_EN, by the same request and acknowledge
 of the configuration loop. Rev B is built by the ECO
 stage from rev A's routed database, and both are built by ``make signoff``.
 
-Rev A is the revision to instantiate, and rev B is not signed off. In the
-last sign-off run of rev B given in the README, on the placement before
-the decide registers were held in the center column, rev B misses setup at SS by
-60.1 ps on its decide cycle and the size of the ECO, 409 added cells
-against the 300 that the specification allows (460 in the project's own
-count, which adds the 51 rev A cells resized by the threshold swap). Hold
-at FF and the slew limit are met. The README gives both revisions' figures.
+Rev A is the revision to instantiate. Neither revision is signed off at
+the current commit: in the run of record given in the README, rev A misses
+setup at SS by 5.3 ps on one lane 1 hash endpoint and the 320 ps slew limit
+on 149 pins at SS, and rev B's ECO leaves its decide cycle at -438.5 ps
+after global route with 525 added cells against the 300 that the
+specification allows; rev B was not routed in that run. The README gives
+the figures, and the last layout in which rev A passed sign-off.
 Software must write CTRL by read-modify-write, so that a driver
 written for rev A does not clear ``ACK_RULE`` in rev B.
 

@@ -558,11 +558,18 @@ segment table, and the result slots and insert state of the cache, 1,180
 flops in all. A quadratic placement of the whole netlist gives their
 arrangement, the middle 90% of their spread in each axis is scaled onto the
 column 2 um inside its edges, and they are held there while global placement
-places every other cell. Their logic then gathers around them. Without this
+places every other cell; their logic is placed freely. Without this
 hold a timing-driven placement left them spread over 200 um of the die,
 with the acknowledgment register on the east side and the window pointers
 west of bank 1, which lengthened rev B's rule paths. The floorplan check in
 CI fails when one of these flops lies outside the column.
+
+On the routed database this hold has not kept the decide cycle short: in
+the run of record given in the README, rev A's decide cycle has 19.7 ps
+of slack at SS against the 150 ps that section 9.1 asks, global routing
+overflows along the column's east edge and below its foot, and lane 1's
+hash lies east of lane 1's input registers. The column is therefore not
+yet a layout that meets this specification.
 
 7.3 Macros
 ----------
