@@ -10,7 +10,7 @@ SHELL       := bash
 FLOW_HOME   ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 BUILD       ?= build/flow
-override NUM_CORES := 12
+override NUM_CORES := 8
 
 export FLOW_HOME DESIGN_JSON BUILD NUM_CORES
 

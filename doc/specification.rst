@@ -551,25 +551,19 @@ lookup and decide paths are of equal length to every bank.
 The APB registers sit beside the decide stage there, which keeps the rev B
 change local. Port registers sit in a strip along the south edge.
 
-The placer holds the decide stage's registers in the center column, between
-the halos of cache macros 3 and 4 and from the macros' foot halo (y = 60.3
-um) to the north core edge. They are the flops of ``decide`` other than its
-segment table, and the result slots and insert state of the cache, 1,180
-flops in all. A quadratic placement of the whole netlist gives their
-arrangement, the middle 90% of their spread in each axis is scaled onto the
-column 2 um inside its edges, and they are held there while global placement
-places every other cell; their logic is placed freely. Without this
-hold a timing-driven placement left them spread over 200 um of the die,
-with the acknowledgment register on the east side and the window pointers
-west of bank 1, which lengthened rev B's rule paths. The floorplan check in
-CI fails when one of these flops lies outside the column.
-
-On the routed database this hold has not kept the decide cycle short: in
-the run of record given in the README, rev A's decide cycle has 19.7 ps
-of slack at SS against the 150 ps that section 9.1 asks, global routing
-overflows along the column's east edge and below its foot, and lane 1's
-hash lies east of lane 1's input registers. The column is therefore not
-yet a layout that meets this specification.
+Global placement is timing- and routability-driven at a target density of
+0.55, with the decide cycle's 647 registers held to 850 ps of the 1,000 ps
+period while it places (section 9.1), and no cell is held to a region. The
+hash of each lane lies under its own buffer macros, where its input
+registers and pins are. The floorplan check in CI fails when fewer than
+half of a lane hash's registers lie in that lane's column of the table
+above; in place-7 (the placement of the run of record given in the README)
+73% of lane 0's and 64% of lane 1's hash registers lie in their columns.
+The table's center column is where the decide stage is planned, but the
+placer does not hold it there: on this placement rev A's decide logic
+spreads over about 200 um of the die, from the acknowledgment register on
+the east side to the window pointers west of bank 1, which lengthens rev
+B's rule paths (section 10.3).
 
 7.3 Macros
 ----------

@@ -23,74 +23,10 @@ global_connect
 tighten_decide_cycle 150
 
 # ----------------------------------------------------------------------
-#  Decide registers
-# ----------------------------------------------------------------------
-
-# The decide cycle's registers are held in the center column while the
-# rest is placed, because a free placement spread them over 200 um of
-# the die. Their arrangement comes from a quadratic placement.
-global_placement -skip_nesterov_place -density 0.55
-
-set halo 2.0
-set cache_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        lappend cache_boxes [$inst getBBox]
-    }
-}
-set cache_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $cache_boxes]
-set dbu [$block getDbUnitsPerMicron]
-set column_x0 [expr {[[lindex $cache_boxes 3] xMax] + $halo * $dbu}]
-set column_x1 [expr {[[lindex $cache_boxes 4] xMin] - $halo * $dbu}]
-set column_y0 [expr {[[lindex $cache_boxes 0] yMin] - $halo * $dbu}]
-set column_y1 [[$block getCoreArea] yMax]
-
-set decide_registers {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^(u_decide|u_cache\.u_result|u_cache\.u_insert)\.} $name]
-        && ![string match u_decide.u_table.* $name]
-        && [string match SDF* [[$inst getMaster] getName]]} {
-        lappend decide_registers $inst
-    }
-}
-
-# The middle 90% of their spread in each axis is scaled onto the column,
-# 2 um inside its edges so that legalization keeps them in it.
-set count [llength $decide_registers]
-set margin [expr {2 * $dbu}]
-set xs [lsort -integer [lmap inst $decide_registers {lindex [$inst getLocation] 0}]]
-set ys [lsort -integer [lmap inst $decide_registers {lindex [$inst getLocation] 1}]]
-set low  [expr {int(0.05 * $count)}]
-set high [expr {int(0.95 * $count)}]
-set spread_x0 [lindex $xs $low]
-set spread_x1 [lindex $xs $high]
-set spread_y0 [lindex $ys $low]
-set spread_y1 [lindex $ys $high]
-set reach_x [expr {$column_x1 - $column_x0 - 2 * $margin}]
-set reach_y [expr {$column_y1 - $column_y0 - 2 * $margin}]
-foreach inst $decide_registers {
-    lassign [$inst getLocation] x y
-    set x [expr {($x - $spread_x0) / double($spread_x1 - $spread_x0)}]
-    set y [expr {($y - $spread_y0) / double($spread_y1 - $spread_y0)}]
-    set x [expr {$column_x0 + $margin + min(max($x, 0.0), 1.0) * $reach_x}]
-    set y [expr {$column_y0 + $margin + min(max($y, 0.0), 1.0) * $reach_y}]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus FIRM
-}
-puts [format "decide registers: %d in x %.2f to %.2f um, y %.2f to %.2f um" $count \
-    [expr {$column_x0 / double($dbu)}] [expr {$column_x1 / double($dbu)}] \
-    [expr {$column_y0 / double($dbu)}] [expr {$column_y1 / double($dbu)}]]
-
-# ----------------------------------------------------------------------
 #  Global placement
 # ----------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
-
-foreach inst $decide_registers {
-    $inst setPlacementStatus PLACED
-}
 
 stitch_scan_chains
 estimate_parasitics -placement
@@ -137,6 +73,7 @@ report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -dig
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/place_endpoints.rpt
 report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/place_hold_paths.rpt
 
+set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set slvt 0
 set used 0.0

@@ -217,44 +217,37 @@ verdict halos [expr {[llength $intruders] == 0 && $unplaced == 0}] \
     [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell within $halo um of a macro, $unplaced unplaced"}]
 
 # ----------------------------------------------------------------------
-#  Decide registers
+#  Lane hashes
 # ----------------------------------------------------------------------
 
-# The center column lies between the fourth and fifth cache macros from
-# the west, below the north core edge and down to the macros' halo.
-set cache_boxes {}
-dict for {name box} $boxes {
-    if {[[[$block findInst $name] getMaster] getName] eq "fakeram_256x128"} {
-        lappend cache_boxes $box
-    }
-}
-set cache_boxes [lsort -real -index 0 $cache_boxes]
-set bad {}
-set count 0
-if {[llength $cache_boxes] != 8} {
-    lappend bad "[llength $cache_boxes] cache macros"
-} else {
-    set column_x0 [expr {[lindex $cache_boxes 3 2] + $halo}]
-    set column_x1 [expr {[lindex $cache_boxes 4 0] - $halo}]
-    set column_y0 [expr {[lindex $cache_boxes 0 1] - $halo}]
+# Specification 7.2 gives each lane's fp_hash the south column of its
+# lane, under its own buffer macros and input pins. A hash placed beside
+# the column stretches the input registers' nets to it. The registers of
+# each hash are counted by the center of their cells; at least half
+# of them (hash_share) lie in the column.
+set hash_share   0.5
+set lane_columns {0 {1.0 79.0} 1 {83.0 160.0}}
+dict for {lane span} $lane_columns {
+    lassign $span col_x0 col_x1
+    set total 0
+    set inside 0
+    set outside {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![regexp {^(u_decide|u_cache\.u_result|u_cache\.u_insert)\.} $name]
-            || [string match u_decide.u_table.* $name]
-            || ![string match SDF* [[$inst getMaster] getName]]} continue
-        incr count
+        if {![string match u_lane${lane}.u_hash.* [$inst getName]]} continue
+        incr total
         set box [$inst getBBox]
-        if {[um [$box xMin]] < $column_x0 - 1e-6 || [um [$box xMax]] > $column_x1 + 1e-6
-            || [um [$box yMin]] < $column_y0 - 1e-6 || [um [$box yMax]] > $core_y1 + 1e-6} {
-            lappend bad [format "%s at (%.1f, %.1f)" $name [um [$box xMin]] [um [$box yMin]]]
+        set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        if {$x >= $col_x0 && $x <= $col_x1} {
+            incr inside
+        } elseif {[llength $outside] == 0} {
+            lappend outside [format "%s at x %.1f um" [$inst getName] $x]
         }
     }
-    if {$count == 0} {
-        lappend bad "no decide register found"
-    }
+    set share [expr {$total ? double($inside) / $total : 0.0}]
+    verdict lane${lane}_hash [expr {$total > 0 && $share >= $hash_share}] \
+        [expr {$total ? [format "%d of %d hash registers in x %.0f to %.0f um (%.0f%%, at least %.0f%%)%s" $inside $total $col_x0 $col_x1 \
+            [expr {100.0 * $share}] [expr {100.0 * $hash_share}] [expr {[llength $outside] ? ", first outside [lindex $outside 0]" : ""}]] : "no hash register found"}]
 }
-verdict decide_column [expr {[llength $bad] == 0}] \
-    [expr {[llength $bad] ? "[llength $bad] of $count outside the center column, first [lindex $bad 0]" : [format "%d registers in x %.2f to %.2f um, y above %.2f um" $count $column_x0 $column_x1 $column_y0]}]
 
 # ----------------------------------------------------------------------
 #  Supplies

@@ -4,7 +4,7 @@ Ponderosa-DWM is the inline deduplicating write-mirror engine of one controller 
 
 ![Routed layout of dwm_top by unit](doc/layout.png)
 
-The picture is the routed layout of rev A from run signoff-12 at commit 9ebf2f0 (made by `make layout-image` from its final DEF). Standard cells are coloured by unit, macros are outlined and labelled by kind, and the clock tree is shown by its buffers, clock gates and trunk wiring; signal wiring is not drawn. The eight cache macros and the two completion macros sit in the north band, the eight segment-buffer macros of the two lanes in the south band above their own pins, and the south pins run lane 0, lane 1, link out, link in, reference count and completions from west to east. The decide stage's registers are held in the center column between cache macros 3 and 4.
+The picture is the routed layout of rev A from run signoff-12 at commit 9ebf2f0 (made by `make layout-image` from its final DEF). Standard cells are coloured by unit, macros are outlined and labelled by kind, and the clock tree is shown by its buffers, clock gates and trunk wiring; signal wiring is not drawn. The eight cache macros and the two completion macros sit in the north band, the eight segment-buffer macros of the two lanes in the south band above their own pins, and the south pins run lane 0, lane 1, link out, link in, reference count and completions from west to east.
 
 ## Revisions
 
@@ -12,7 +12,7 @@ Both revisions are built by `make signoff`. Rev A is the revision to instantiate
 
 Rev A's RTL was frozen at commit 1a1666b and changed at ba4f1d0 and e32291c to mend two defects at the ports: `rc_port` counts a SYNC acknowledgment that arrives in the SYNC's own handshake cycle, and `cfg_sync` keeps the crossing loop's handshake across a core reset. Rev B carries both mends. Every ECO and closure script in flow/ runs in `make signoff`; no metal ECO was made.
 
-Since commit 3e71c3b the placement holds the decide stage's registers in the center column (specification, section 7.2; runs/place-6.rst). In signoff-12 this left rev A's decide cycle 19.7 ps of slack at SS, against 174.3 ps in signoff-9, made global routing overflow along the column's edges, and placed lane 1's hash east of lane 1's input registers (runs/signoff-12.rst).
+The placement holds no cell to a region: it is timing- and routability-driven, with the decide cycle's registers held to 850 ps while it places (specification, section 7.2). The placement that held the decide stage's registers in the center column (commit 3e71c3b, runs/place-6.rst) was removed, since in signoff-12 it left rev A's decide cycle 19.7 ps of slack at SS, made global routing overflow along the column's edges and placed lane 1's hash east of lane 1's input registers (runs/signoff-12.rst).
 
 ## Targets and results
 
@@ -90,7 +90,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `tests/four_state.sh` | four-state reset check of every control output (Icarus) |
 | `make loop-cdc` | `tests/loop_cdc.sh`: the crossing loop alone with per-bit delays on the snapshot wires, under short and long core resets, APB resets and a power-up with the APB reset released first (Icarus) |
 
-build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. Make pins 12 threads for rev A's stages and 8 for the ECO's. In signoff-12, rev A's stages took 3 hours 34 minutes, its sign-off run 26 minutes and its own scripts 7, and rev B's patch 28 minutes; rev B's route had run 63 minutes when the run was stopped (runs/signoff-12.rst). The ECO's stages, like rev A's, rerun only when the content of their inputs changes. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
+build/ may be a link to a folder elsewhere; every result is rebuilt from the committed files. Make pins 8 threads for rev A's stages and for the ECO's. In signoff-12, with 12 threads for rev A, rev A's stages took 3 hours 34 minutes, its sign-off run 26 minutes and its own scripts 7, and rev B's patch 28 minutes; rev B's route had run 63 minutes when the run was stopped (runs/signoff-12.rst). The ECO's stages, like rev A's, rerun only when the content of their inputs changes. The block is one flat level, so no flat-timing script across levels is needed. SLVT share, outline, pin order, region density, clock latency spread and the decide-cycle slack are measured by the project's own script because the sign-off command does not measure them; the SDC sets no clock-path slew limit, so that part of the script only confirms it.
 
 ## Documents
 
