@@ -200,13 +200,11 @@ into the core together with DEDUP_EN, by the same request and acknowledge
 of the configuration loop. Rev B is built by the ECO
 stage from rev A's routed database, and both are built by ``make signoff``.
 
-Rev A is the revision to instantiate. Neither revision is signed off at
-the current commit: in the run of record given in the README, rev A misses
-setup at SS by 5.3 ps on one lane 1 hash endpoint and the 320 ps slew limit
-on 149 pins at SS, and rev B's ECO leaves its decide cycle at -438.5 ps
-after global route with 525 added cells against the 300 that the
-specification allows; rev B was not routed in that run. The README gives
-the figures, and the last layout in which rev A passed sign-off.
+Rev A is the revision to instantiate, and it is signed off in the run of
+record given in the README. Rev B is not signed off there. Its setup at
+SS misses by 52.8 ps on the rule's paths into the window pointers and the
+credit counter, and its ECO adds 408 cells against the 300 that the
+specification allows. The README gives the figures.
 Software must write CTRL by read-modify-write, so that a driver
 written for rev A does not clear ``ACK_RULE`` in rev B.
 

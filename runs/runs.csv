@@ -73,3 +73,5 @@ place-6,3e71c3b (make ci at 12 threads),place,-58.6,-0.579,11.3,,,,place-6.rst
 signoff-12,9ebf2f0 (clean checkout; make signoff),final,-5.3,-0.005,12.3,3002,0,,signoff-12.rst
 signoff-12-revb,9ebf2f0 (same run; rev B part; stopped in its route),ECO global route (rev B; own decide-cycle figure; route stopped),-438.5,,,,,,signoff-12.rst
 place-7,6100a3f (make place at 8 threads),place,-45.5,-0.339,11.2,,,,place-7.rst
+signoff-13,6100a3f (clean checkout; make signoff),final,8.1,0,9.9,0,0,,signoff-13.rst
+signoff-13-revb,6100a3f (same run; rev B part),ECO final (rev B),-52.8,-2.566,6.7,,0,,signoff-13.rst
