@@ -19,8 +19,9 @@ same 149 pins as the sign-off command, worst ``_94708_/B`` at 642.4 ps.
 
 - On the detailed-routed database 94 pins were over 320 ps, and only two
   of the 31 nets that end over the limit were among them (``net6304`` at
-  342 ps and ``net6459`` at 335 ps). The lane 1 input nets were at 147 to
-  286 ps there.
+  342 ps and ``net6459`` at 335 ps). The 18 other nets that existed there,
+  driven by lane 1's input registers, hash gates and placement buffers,
+  were at 147 to 286 ps.
 - The closure repair's ``repair_design`` found 65 nets over its target of
   288 ps (320 ps less its 10% margin) and buffered them. It timed the new
   buffers' output nets without wire (EST-0027), at 16 to 34 ps. After the
@@ -41,8 +42,8 @@ So the nets grew in the closure stage's reroute, in the overflowed region
 below the column, and the closure repair judged new nets without wire.
 That the detours come from the congestion is an inference; the congestion
 map of the incremental route was not read. The weakness of the closure
-repair is in the flow, not in the placement, and it is listed in the
-README.
+repair lies in the flow and remains with any placement. It is listed in
+the README.
 
 2 Change
 ========
@@ -64,8 +65,8 @@ threads for rev A's stages and for the ECO's, from 14:39, without a stop.
 priority), and analysis runs of up to 6 threads after that. ``make ci``
 passed in a clean clone of its own at 6100a3f in 1,043 s.
 
-The stages are listed in the following table, with the end times of their
-logs.
+The stages are listed in the following table. Their times are taken from
+the end times of their logs.
 
 ========================  ==========  ===========================================
 Stage                     Minutes     Result
