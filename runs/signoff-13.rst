@@ -63,7 +63,9 @@ empty folder under /var/cache, beside the project's locked limits, at 8
 threads for rev A's stages and for the ECO's, from 14:39, without a stop.
 ``make ci`` ran beside it for its first 17 minutes (8 threads, at lower
 priority), and analysis runs of up to 6 threads after that. ``make ci``
-passed in a clean clone of its own at 6100a3f in 1,043 s.
+passed in a clean clone of its own at 6100a3f in 1,043 s, and at 9a21993,
+the commit of this record, in 1,357 s. The commits after 6100a3f change
+documents and records only.
 
 The stages are listed in the following table. Their times are taken from
 the end times of their logs.
